@@ -135,13 +135,81 @@ ci:
 # Own checks
 # ----------------------------------------------------------------------------
 # Each also runs its planted-fault case, which must fail
-.PHONY: four-state scan-shift check-negative
+.PHONY: four-state scan-shift clocks utilization own-checks check-negative
 
 four-state:
 	scripts/four_state.sh rtl netlist negative
 
+# The chains are shifted on the final database
 scan-shift:
-	scripts/scan_shift.sh --negative
+	scripts/scan_shift.sh --odb $(RESULTS_DIR)/6_final.odb --negative
+
+# Clock insertion delay and skew on the routed database with the flow's
+# extracted parasitics, one corner a session; the planted 2 pF on the root
+# net must fail
+CLOCK_CHECK = CHECK_ODB=$(RESULTS_DIR)/6_final.odb CHECK_SPEF=$(RESULTS_DIR)/6_final.spef \
+              CHECK_SDC=constraints/func.sdc
+SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_*_slow_1p08V_125C.lib)
+FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+            $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_*_fast_1p32V_m55C.lib)
+
+clocks:
+	mkdir -p build/checks/clocks
+	$(CLOCK_CHECK) CHECK_CORNER=slow CHECK_LIBS="$(SLOW_LIBS)" \
+	    openroad -exit -no_init -no_splash scripts/check_clocks.tcl > build/checks/clocks/slow.log 2>&1; \
+	    slow=$$?; grep -E "^(uc_clk|clk) |^CLOCKS" build/checks/clocks/slow.log; \
+	$(CLOCK_CHECK) CHECK_CORNER=fast CHECK_LIBS="$(FAST_LIBS)" \
+	    openroad -exit -no_init -no_splash scripts/check_clocks.tcl > build/checks/clocks/fast.log 2>&1; \
+	    fast=$$?; grep -E "^(uc_clk|clk) |^CLOCKS" build/checks/clocks/fast.log; \
+	$(CLOCK_CHECK) CHECK_CORNER=fast CHECK_LIBS="$(FAST_LIBS)" CHECK_PLANT=1 \
+	    openroad -exit -no_init -no_splash scripts/check_clocks.tcl > build/checks/clocks/planted.log 2>&1; \
+	    planted=$$?; grep -E "^(uc_clk|clk) |^CLOCKS" build/checks/clocks/planted.log; \
+	    if [ $$planted -eq 0 ]; then echo "CLOCKS FAIL: the planted load was not caught"; exit 1; fi; \
+	    grep -q "^clk .*insertion.*FAIL" build/checks/clocks/planted.log || { echo "CLOCKS FAIL: planted run failed for another reason"; exit 1; }; \
+	    echo "planted load caught"; test $$slow -eq 0 -a $$fast -eq 0
+
+# Utilization before padding and repair, read after global placement, with
+# its planted faults
+utilization:
+	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(RESULTS_DIR)/3_3_place_gp.odb --flow flow
+	tests/floorplan/check_floorplan_negative.sh $(RESULTS_DIR)/3_3_place_gp.odb
+
+# Every own check runs, and the target fails if any did
+own-checks:
+	@failed=""; \
+	for check in four-state scan-shift clocks utilization; do \
+	    echo "=== $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then echo "=== $$check: pass"; \
+	    else echo "=== $$check: FAIL"; failed="$$failed $$check"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks pass"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# make signoff rebuilds the level from the sources to GDS, runs the whole
+# sign-off in both modes and records its figures, then runs the own checks.
+# The verdict of each part is printed; the target fails if any part failed.
+.PHONY: layout signoff signoff-run
+
+layout:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory cts
+	$(MAKE) --no-print-directory grt
+	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory finish
+
+signoff-run:
+	signoff run signoff/aoede_mod.toml -j 8 --record --out build/signoff/aoede_mod
+
+signoff:
+	$(MAKE) --no-print-directory layout
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 check-negative:
 	tests/placed/check_placed_negative.sh

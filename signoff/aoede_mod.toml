@@ -8,10 +8,14 @@ design  = "design.json"
 # ----------------------------------------------------------------------------
 # Views from the flow
 # ----------------------------------------------------------------------------
+# The flow's results folder; -D results=... judges another run of the flow
+[vars]
+results = "build/flow/results/ihp-sg13g2/aoede_mod/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/aoede_mod/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/aoede_mod/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/aoede_mod/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,106 @@
+# ============================================================================
+# check_clocks.tcl : clock insertion delay and skew of a routed database
+# ============================================================================
+# Usage: CHECK_ODB=6_final.odb CHECK_SPEF=6_final.spef CHECK_CORNER=slow|fast
+#        CHECK_LIBS="..." CHECK_SDC=constraints/func.sdc [CHECK_PLANT=1]
+#        openroad -exit -no_init scripts/check_clocks.tcl
+#
+# One corner is loaded a session, with the extracted parasitics of the flow.
+# Insertion delay is the latest clock arrival at any register or SRAM clock
+# pin of a clock, and skew the spread of those arrivals. The limits are those
+# of the specification's clock tree: 3.0 ns of insertion and 0.6 ns of skew.
+# With CHECK_PLANT=1, 2 pF is hung on the clock root net, which must fail.
+
+set max_insertion_ns 3.0
+set max_skew_ns      0.6
+
+foreach name {CHECK_ODB CHECK_SPEF CHECK_CORNER CHECK_LIBS CHECK_SDC} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "CLOCKS FAIL: $name is not set"
+        exit 1
+    }
+}
+foreach path [list $::env(CHECK_ODB) $::env(CHECK_SPEF) $::env(CHECK_SDC) {*}$::env(CHECK_LIBS)] {
+    if {![file exists $path]} {
+        puts "CLOCKS FAIL: missing $path"
+        exit 1
+    }
+}
+
+read_db $::env(CHECK_ODB)
+foreach lib $::env(CHECK_LIBS) {
+    read_liberty $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+read_spef $::env(CHECK_SPEF)
+set_propagated_clock [all_clocks]
+
+set corner $::env(CHECK_CORNER)
+if {[info exists ::env(CHECK_PLANT)] && $::env(CHECK_PLANT) eq "1"} {
+    set_load 2.0 [get_nets clk]
+    puts "planted: 2 pF on the clock root net clk"
+}
+
+# Registers' clock pins and the SRAMs' clock pins
+set sinks [all_registers -clock_pins]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach pin {A_CLK B_CLK} {
+            set found [get_pins -quiet "[$inst getName]/$pin"]
+            if {[llength $found]} {
+                lappend sinks $found
+            }
+        }
+    }
+}
+
+report_worst_slack -max > /dev/null
+set spread [dict create]
+set unclocked 0
+foreach pin $sinks {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} {
+        continue
+    }
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq ""} {
+        incr unclocked
+        continue
+    }
+    set clock [get_property [lindex $clocks 0] name]
+    if {![dict exists $spread $clock]} {
+        dict set spread $clock [list $value $value 0]
+    }
+    lassign [dict get $spread $clock] low high count
+    dict set spread $clock [list [expr {min($low, $value)}] [expr {max($high, $value)}] [incr count]]
+}
+
+set failures 0
+if {$unclocked > 0} {
+    puts "CLOCKS FAIL: $unclocked clock pins have no arrival"
+    incr failures
+}
+foreach clock {clk uc_clk} {
+    if {![dict exists $spread $clock]} {
+        puts "CLOCKS FAIL: no sink of $clock found"
+        incr failures
+        continue
+    }
+    lassign [dict get $spread $clock] low high count
+    set skew [expr {$high - $low}]
+    set verdict pass
+    if {$high > $max_insertion_ns || $skew > $max_skew_ns} {
+        set verdict FAIL
+        incr failures
+    }
+    puts [format "%-6s %-5s sinks %5d  insertion %6.3f ns (limit %.1f)  skew %6.3f ns (limit %.1f)  %s" \
+        $clock $corner $count $high $max_insertion_ns $skew $max_skew_ns $verdict]
+}
+
+if {$failures} {
+    puts "CLOCKS FAIL: $failures items at $corner"
+    exit 1
+}
+puts "CLOCKS PASS at $corner"
+exit 0
