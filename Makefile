@@ -192,7 +192,7 @@ own-checks:
 # make signoff rebuilds the level from the sources to GDS, runs the whole
 # sign-off in both modes and records its figures, then runs the own checks.
 # The verdict of each part is printed; the target fails if any part failed.
-.PHONY: layout signoff signoff-run
+.PHONY: layout signoff signoff-run handoff
 
 layout:
 	$(MAKE) --no-print-directory place
@@ -200,6 +200,24 @@ layout:
 	$(MAKE) --no-print-directory grt
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory finish
+
+# Views for the chip: the timing models are written one corner a session,
+# since with several corners loaded the fast view takes the slow corner's
+# clock-to-output
+HANDOFF_DIR := build/handoff
+handoff:
+	for corner in slow typ fast; do \
+	    $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/aoede_mod.gds
+	cp $(RESULTS_DIR)/aoede_mod.lef $(HANDOFF_DIR)/aoede_mod.lef
+	cp $(RESULTS_DIR)/aoede_mod_slow.lib $(RESULTS_DIR)/aoede_mod_typ.lib $(RESULTS_DIR)/aoede_mod_fast.lib $(HANDOFF_DIR)/
+	cp $(RESULTS_DIR)/6_final.v $(HANDOFF_DIR)/aoede_mod.v
+	cp $(RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/aoede_mod.spef
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
 
 signoff-run:
 	signoff run signoff/aoede_mod.toml -j 8 --record --out build/signoff/aoede_mod

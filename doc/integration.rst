@@ -10,7 +10,8 @@ Aoede-MOD integration notes
 ================
 
 The block is delivered as a hard macro. The views below are built by
-``make handoff`` from a clean checkout and are not committed.
+``make handoff`` into ``build/handoff`` after ``make signoff`` and are not
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -27,9 +28,13 @@ The block is delivered as a hard macro. The views below are built by
    * - Netlist
      - Final Verilog netlist with scan
    * - SPEF
-     - Extracted parasitics at each corner
+     - Parasitics extracted by the flow with the kit's nominal rules
    * - SDC
      - The block's constraints in modes ``func`` and ``shift``
+
+The block is flat. Its only hard instances are the ten SRAM macros of the
+kit, so its timing is signed off in one piece and no flat timing across a
+hierarchy of partitions applies inside it.
 
 2 Placement in the chip
 =======================
@@ -47,11 +52,38 @@ The reserved tracks lie on the Metal5 track grid of the technology LEF (pitch
 3 Power
 =======
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS). The chip's
-TopMetal2 grid connects to them from above. The static IR-drop limit of 3% per
-rail is shared between the levels, since their drops add. The block's own
-share is signed off with the feed points that the chip's grid gives, listed in
-the sign-off configuration under the power sources.
+The block's supply pins are its TopMetal1 straps (VDD and VSS), 4 um wide at a
+pitch of 91.2 um per net, running north to south over the whole core. The
+chip's TopMetal2 grid connects to them from above. The static IR-drop limit of
+3% per rail is shared between the levels, since their drops add.
+
+The block's own share is signed off with the feed points that the chip's grid
+is expected to give. The chip's TopMetal2 straps are taken to run east to
+west over the block, VDD and VSS alternating every 100 um, with the first VDD
+strap 100 um above the block's lower edge. Each crossing of a chip strap with
+a block strap of the same net is one feed point. On the die of
+2923.20 um x 1958.04 um this gives the points in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Net
+     - Block straps
+     - Chip straps
+     - Feed points
+   * - VDD
+     - 32
+     - 10
+     - 320
+   * - VSS
+     - 32
+     - 9
+     - 288
+
+The points are written by ``scripts/feed_points.py`` from the floorplan into
+``signoff/feed_points.toml``, which the sign-off configuration includes. A
+chip grid with fewer straps over the block needs a new IR-drop run.
 
 4 Clocks and resets
 ===================

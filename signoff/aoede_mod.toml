@@ -2,7 +2,7 @@
 # aoede_mod.toml : sign-off configuration of the aoede_mod block
 # ============================================================================
 
-include = "signoff/aoede_mod.limits.toml"
+include = ["signoff/aoede_mod.limits.toml", "signoff/feed_points.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------
