@@ -135,7 +135,7 @@ ci:
 # Own checks
 # ----------------------------------------------------------------------------
 # Each also runs its planted-fault case, which must fail
-.PHONY: four-state scan-shift clocks utilization own-checks check-negative
+.PHONY: four-state scan-shift clocks utilization rules own-checks check-negative
 
 four-state:
 	scripts/four_state.sh rtl netlist negative
@@ -175,10 +175,25 @@ utilization:
 	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(RESULTS_DIR)/3_3_place_gp.odb --flow flow
 	tests/floorplan/check_floorplan_negative.sh $(RESULTS_DIR)/3_3_place_gp.odb
 
+# Yield rules on the routed database: clock trunks, padding and reserved
+# tracks, each with zero exceptions; the planted run must fail all three
+rules:
+	mkdir -p build/checks/rules
+	openroad -python -exit -no_splash scripts/check_rules.py --odb $(RESULTS_DIR)/6_final.odb \
+	    --report build/checks/rules/rules.txt; status=$$?; \
+	openroad -python -exit -no_splash scripts/check_rules.py --odb $(RESULTS_DIR)/6_final.odb \
+	    --report build/checks/rules/planted.txt --plant > build/checks/rules/planted.log 2>&1 \
+	    && { echo "RULES FAIL: the planted faults were not caught"; exit 1; }; \
+	for rule in trunk_rule padding reserved_track; do \
+	    grep -q "^FAIL  $$rule " build/checks/rules/planted.txt \
+	        || { echo "RULES FAIL: planted $$rule not caught"; exit 1; }; \
+	done; \
+	echo "planted faults caught"; exit $$status
+
 # Every own check runs, and the target fails if any did
 own-checks:
 	@failed=""; \
-	for check in four-state scan-shift clocks utilization; do \
+	for check in four-state scan-shift clocks utilization rules; do \
 	    echo "=== $$check"; \
 	    if $(MAKE) --no-print-directory $$check; then echo "=== $$check: pass"; \
 	    else echo "=== $$check: FAIL"; failed="$$failed $$check"; fi; \

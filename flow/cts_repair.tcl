@@ -17,6 +17,12 @@ estimate_parasitics -placement
 source $::env(FLOW_DIR)/sram_clocks.tcl
 
 # ----------------------------------------------------------------------------
+# Early leaves
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/clock_balance.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/padding.tcl

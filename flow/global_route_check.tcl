@@ -25,8 +25,9 @@ utl::info FLW 982 "No global route overflow."
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-# A margin of 30% on the ratio leaves room for the detailed router's detours.
-repair_antennas -iterations 5 -ratio_margin 30
+# The detailed router's detours took 87 nets over the limit after a repair
+# with a margin of 30% (run 15), and each later round costs a detailed route.
+repair_antennas -iterations 5 -ratio_margin 50
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/5_1_grt_antennas.log
 

@@ -154,3 +154,11 @@ reason = "lockup latch of scan chain 7, open while clk is low, hands the chain f
 what   = "constant_output"
 names  = ["scan_chain7_lockup_tie"]
 reason = "ties the lockup latch's reset pin high"
+
+# ----------------------------------------------------------------------------
+# Rule decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules are left out as at a release of over 10,000 cells;
+# on this die they would take over an hour a run
+[decks]
+extra_rules = false

@@ -24,24 +24,28 @@ outline follows the netlist until RTL freeze. The die adds 10.08 µm
 (21 sites) on the west and east sides and 11.34 µm (3 rows) on the north
 and south sides, and the die origin is at (0, 0).
 
-The outline of run 04 (four MAC lanes) is given below. The cell area is 1.8
-times the 0.6 mm² of the plan (section 7.8).
+The RTL is frozen at commit f507004, and the outline with it. The frozen
+outline, computed by the clean rebuild of run 16, is given below. The cell
+area is 1.8 times the 0.6 mm² of the plan (section 7.8).
 
 =============================  =======================  ===============================
-Quantity                       Run 04                   Rule
+Quantity                       Run 16 (frozen)          Rule
 =============================  =======================  ===============================
 Macro area                     2.087 mm²                ten SRAM macros
-Cell area                      1.064 mm²                70,468 cells, 7,218 scan flops
-Core area target ``A``         5.627 mm²                (cells + macros) / 0.56
-Core ``W`` × ``H``             2905.44 × 1939.14 µm     rounded up to the grid
-Die                            2925.60 × 1961.82 µm     core and margins
-Utilization before padding     55.93%                   within 0.5 points of 56%
+Cell area                      1.059 mm²                70,370 cells, 7,218 scan flops
+Core area target ``A``         5.618 mm²                (cells + macros) / 0.56
+Core ``W`` × ``H``             2903.04 × 1935.36 µm     rounded up to the grid
+Die                            2923.20 × 1958.04 µm     core and margins
+Die area                       5.724 mm²
+Utilization before padding     56.00%                   within 0.5 points of 56%
 =============================  =======================  ===============================
 
-For run 04 the target is A = (1.064 + 2.087) mm² / 0.56 = 5.627 mm². This
-gives W = 2905.2 µm, rounded up to 2905.44 µm (6,053 sites), and
-H = 1936.96 µm, rounded up to 1939.14 µm (513 rows). The rounding raises the
-core area to 5.634 mm², so the utilization falls to 55.93%.
+For run 16 the target is A = (1.059 + 2.087) mm² / 0.56 = 5.618 mm². This
+gives W = 2903.0 µm, rounded up to 2903.04 µm (6,048 sites), and
+H = 1935.36 µm, exactly 512 rows. The rounding leaves the utilization at
+55.999%. Later RTL changes need a reason from a report, a review or a
+failing test, and a change of the outline needs a new run of this
+computation.
 
 7.2 Macro placement
 -------------------

@@ -1,0 +1,80 @@
+# ============================================================================
+# clock_balance.tcl : delay the early leaves of the clk tree
+# ============================================================================
+
+# The tree builder balances its branches on its own delay estimates, and the
+# branches behind two levels of clock gates arrive up to 0.75 ns after the
+# earliest registers at the slow corner (run 16). Each leaf net whose
+# registers all arrive more than balance_skew ahead of the latest register is
+# delayed by a chain of buffers in front of its driver. Only register clock
+# pins count: the SRAMs are clocked early on purpose (sram_clocks.tcl).
+set balance_skew   0.45
+set balance_buffer sg13g2_buf_2
+set balance_step   0.13
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+report_worst_slack -max > /dev/null
+
+# Latest arrival of clk over every register
+set latest 0.0
+set leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0 || [get_property [lindex $clocks 0] name] ne "clk"} {
+        continue
+    }
+    set time [arrival $pin slow]
+    if {$time eq "NaN"} {
+        continue
+    }
+    set latest [expr {max($latest, $time)}]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set key [$net getName]
+    if {![dict exists $leaves $key] || $time < [dict get $leaves $key]} {
+        dict set leaves $key $time
+    }
+}
+set target [expr {$latest - $balance_skew}]
+
+# Buffers in front of each early leaf's driver
+set chains 0
+set added  0
+dict for {net_name earliest} $leaves {
+    if {$earliest >= $target} {
+        continue
+    }
+    set net    [$block findNet $net_name]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set inst [$driver getInst]
+    if {[string match "*lgcp*" [[$inst getMaster] getName]]} {
+        set input [$inst findITerm CLK]
+    } else {
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input $iterm
+                break
+            }
+        }
+    }
+    if {$input eq "" || $input eq "NULL"} {
+        continue
+    }
+    set count [expr {int(ceil(($target - $earliest) / $balance_step))}]
+    lassign [$inst getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set pin_name "[$inst getName]/[[$input getMTerm] getName]"
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $balance_buffer -net [get_nets [[$input getNet] getName]] \
+            -load_pins [get_pins $pin_name] -location $location \
+            -buffer_name "clkbalance_${chains}_$index" -net_name "clkbalance_net_${chains}_$index"
+        [$input getNet] setSigType CLOCK
+        incr added
+    }
+    incr chains
+}
+utl::info FLW 951 "Clock balance: latest register [format %.3f $latest] ns, $added buffers in front of $chains leaves."

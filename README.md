@@ -94,6 +94,11 @@ database and the floorplan check.
 | `make synth` | Synthesis and the cell count |
 | `make floorplan` | Outline, macros, pins, power grid and scan flops |
 | `make place` | Global and detailed placement with timing repair |
+| `make cts`, `grt`, `route`, `finish` | Each stage from the saved database of the stage before it |
+| `make layout` | Placement to GDS |
+| `make signoff` | Rebuilds the layout from the sources, runs the whole sign-off in both modes with `--record`, then the own checks |
+| `make own-checks` | Four-state run, scan shift on the final database, clock insertion and skew, utilization before padding |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
 | `make ci` | The landing checks |
 
 Build output goes to `build/`, which is never committed.
