@@ -19,6 +19,9 @@ source $::env(FLOW_DIR)/sram_clocks.tcl
 # ----------------------------------------------------------------------------
 # Early leaves
 # ----------------------------------------------------------------------------
+# The buffer insertion needs parasitics of the netlist as the SRAM clock
+# moves left it
+estimate_parasitics -placement
 source $::env(FLOW_DIR)/clock_balance.tcl
 estimate_parasitics -placement
 
