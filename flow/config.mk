@@ -129,3 +129,11 @@ export SKIP_ANTENNA_REPAIR   = 1
 
 # Decap cells break the kit's M1.b rule, so only fill cells are placed.
 export FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# Setup, hold and removal are repaired once more on the extracted wires of
+# the routed block, in both modes, before the final report and the GDS.
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_FILL_CELLS        = $(FILL_CELLS)

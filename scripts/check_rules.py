@@ -83,6 +83,51 @@ def fail(rule, text):
     failures.setdefault(rule, []).append(text)
 
 
+class PlacedBox:
+    """A via layer box moved to the via's place, with the interface read below."""
+
+    def __init__(self, layer, x_min, y_min, x_max, y_max):
+        self.layer = layer
+        self.box = (x_min, y_min, x_max, y_max)
+
+    def getTechLayer(self):
+        return self.layer
+
+    def xMin(self):
+        return self.box[0]
+
+    def yMin(self):
+        return self.box[1]
+
+    def xMax(self):
+        return self.box[2]
+
+    def yMax(self):
+        return self.box[3]
+
+    def getDX(self):
+        return self.box[2] - self.box[0]
+
+    def getDY(self):
+        return self.box[3] - self.box[1]
+
+
+def via_boxes(via, placed):
+    """The layer boxes of a via whose bounding box lies at placed (x_min, y_min)."""
+    own = via.getBBox()
+    boxes = list(via.getBoxes())
+    if own is None or not boxes:
+        return []
+    if hasattr(own, "xMin"):
+        own_x, own_y = own.xMin(), own.yMin()
+    else:
+        own_x = min(box.xMin() for box in boxes)
+        own_y = min(box.yMin() for box in boxes)
+    dx, dy = placed[0] - own_x, placed[1] - own_y
+    return [PlacedBox(box.getTechLayer(), box.xMin() + dx, box.yMin() + dy, box.xMax() + dx, box.yMax() + dy)
+            for box in boxes if box.getTechLayer() is not None]
+
+
 def wire_shapes(net):
     """Every routed segment and via shape of a net, as (layer name, box, is via)."""
     wire = net.getWire()
@@ -96,10 +141,9 @@ def wire_shapes(net):
         while iterator.getNextShape(shape):
             box = shape.shape
             if box.isVia():
-                for via_box in odb.dbShape_getViaBoxes(box):
-                    layer = via_box.getTechLayer()
-                    if layer is not None:
-                        yield layer.getName(), via_box, True
+                via = box.getTechVia() or box.getVia()
+                for via_box in via_boxes(via, (box.xMin(), box.yMin())):
+                    yield via_box.getTechLayer().getName(), via_box, True
             else:
                 layer = box.getTechLayer()
                 yield (layer.getName() if layer else "?"), box, False
@@ -223,7 +267,11 @@ for net in block.getNets():
             fail("reserved_track", f"{net.getName()}: {'via' if is_via else 'wire'} at ({box.xMin() / dbu:.2f}, {box.yMin() / dbu:.2f}) on the track at y = {y / dbu:.2f} um")
     for swire in net.getSWires():
         for box in swire.getWires():
-            shapes = odb.dbShape_getViaBoxes(box) if box.isVia() else [box]
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                shapes = via_boxes(via, (box.xMin(), box.yMin()))
+            else:
+                shapes = [box]
             for shape in shapes:
                 layer = shape.getTechLayer()
                 if layer is None or layer.getName() != RESERVED_LAYER:

@@ -150,11 +150,6 @@ what   = "latch"
 names  = ["scan_chain7_lockup"]
 reason = "lockup latch of scan chain 7, open while clk is low, hands the chain from the clk flops to the uc_clk flops"
 
-[[allow]]
-what   = "constant_output"
-names  = ["scan_chain7_lockup_tie"]
-reason = "ties the lockup latch's reset pin high"
-
 # ----------------------------------------------------------------------------
 # Rule decks
 # ----------------------------------------------------------------------------

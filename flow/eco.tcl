@@ -1,0 +1,173 @@
+# ============================================================================
+# eco.tcl : timing repair of the routed block on extracted parasitics
+# ============================================================================
+
+# Sourced after the density-fill step, on the routed and filled database.
+# The flow's repairs end at global route, and sign-off of run 15 found
+# misses that only the extracted wires show: a 540 um net on a nand3_1
+# (setup -0.57 ns at the slow corner), hold on scan data pins at the fast
+# corner (-0.069 ns) and removal of the uc_rst_n reset bypass in shift
+# (-1.53 ns). The repaired database replaces 6_1_fill.odb.
+set repo      [file dirname $::env(FLOW_DIR)]
+set block     [ord::get_db_block]
+set spef      $::env(RESULTS_DIR)/5_4_eco.spef
+
+proc eco_slack {label} {
+    set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+    set hold  [sta::worst_slack_scene [sta::find_scene fast] min]
+    utl::info FLW 961 [format "%-22s setup slow %+.3f ns, hold fast %+.3f ns" $label [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+}
+
+# Each net's connections and the places of its cells
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+eco_slack "routed, func"
+
+set before [net_signatures]
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Functional mode
+# ----------------------------------------------------------------------------
+remove_fillers
+
+# Sign-off limits the clock-pin slew to 150 ps at the typical corner. Run 15
+# had registers hung on tree nets of up to 1.4 mm, which reached 178 ps. The
+# registers whose clock slew exceeds 120 ps at the slow corner get a buffer
+# of their own at their centre, on each such net.
+set slow_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > 0.12} {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend slow_sinks [[$iterm getNet] getName] $pin
+    }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set index 0
+dict for {net_name pins} $slow_sinks {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+        -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+        -buffer_name "clkslew_$index" -net_name "clkslew_net_$index"
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    incr index
+}
+utl::info FLW 963 "Clock slew: buffers on $index nets for [llength [concat {*}[dict values $slow_sinks]]] registers."
+
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
+repair_timing -hold -hold_margin 0.1
+eco_slack "repaired, func"
+
+# ----------------------------------------------------------------------------
+# Shift mode
+# ----------------------------------------------------------------------------
+# The shift constraints are read over the functional ones, which redefines
+# the clocks and holds test_mode and scan_en at 1. Only hold and removal are
+# repaired here, and nothing after this step reads the merged constraints.
+source $repo/constraints/shift.sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 0.1
+eco_slack "repaired, shift"
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/padding.tcl
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+# Every net whose cells, pins or places changed loses its detailed wire and
+# is routed again.
+set after [net_signatures]
+set changed 0
+# The detailed router cannot read back its own off-grid accesses to the SRAM
+# pins and the ports (DRT-1010, non-orthogonal wire), so every net on a macro
+# pin or a port is routed again as well
+set macro_nets [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set macro_nets [[$bterm getNet] getName] 1
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                dict set macro_nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+}
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins && ![dict exists $macro_nets $name]} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+}
+utl::info FLW 962 "$changed nets changed by the repair are routed again."
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# One antenna round on the new wires
+if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# The flow clears FILL_CELLS before this stage, so config.mk passes the
+# list again as ECO_FILL_CELLS
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
