@@ -90,6 +90,48 @@ dict for {net_name pins} $slow_sinks {
 }
 utl::info FLW 963 "Clock slew: buffers on $index nets for [llength [concat {*}[dict values $slow_sinks]]] registers."
 
+# The kit's fanout limit of 8 binds clock nets too, and the tree builder left
+# a few subtree roots with 16 loads (run 15). The loads of each such net are
+# split, in order of their place, into groups of 8 behind buffers of their own.
+set max_fanout 8
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match "*antenna*" [[[$iterm getInst] getMaster] getName]]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= $max_fanout} {
+        continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {int(ceil([llength $loads] / double($max_fanout)))}]
+    set size   [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set pins {}
+        set x 0
+        set y 0
+        foreach load $group {
+            lassign $load load_x load_y iterm
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+            lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+            -location [list [expr {$x / [llength $group] / $dbu}] [expr {$y / [llength $group] / $dbu}]] \
+            -buffer_name "clkfanout_$split" -net_name "clkfanout_net_$split"
+        [[lindex $group 0 2] getNet] setSigType CLOCK
+        incr split
+    }
+}
+utl::info FLW 964 "Clock fanout: $split buffers added on nets over $max_fanout loads."
+
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
