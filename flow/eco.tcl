@@ -18,24 +18,6 @@ proc eco_slack {label} {
     utl::info FLW 961 [format "%-22s setup slow %+.3f ns, hold fast %+.3f ns" $label [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
 }
 
-# Each net's connections and the places of its cells
-proc net_signatures {} {
-    set signatures [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                [$inst getLocation] [$inst getOrient]
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
-
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
@@ -51,7 +33,6 @@ foreach corner {slow fast} {
 }
 eco_slack "routed, func"
 
-set before [net_signatures]
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -157,47 +138,26 @@ check_placement -verbose
 global_connect
 
 # ----------------------------------------------------------------------------
-# Routing of the changed nets
+# Routing again
 # ----------------------------------------------------------------------------
-# Every net whose cells, pins or places changed loses its detailed wire and
-# is routed again.
-set after [net_signatures]
-set changed 0
-# The detailed router cannot read back its own off-grid accesses to the SRAM
-# pins and the ports (DRT-1010, non-orthogonal wire), so every net on a macro
-# pin or a port is routed again as well
-set macro_nets [dict create]
-foreach bterm [$block getBTerms] {
-    if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
-        dict set macro_nets [[$bterm getNet] getName] 1
-    }
-}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-                dict set macro_nets [[$iterm getNet] getName] 1
-            }
-        }
-    }
-}
-dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins && ![dict exists $macro_nets $name]} {
-        continue
-    }
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
+# In a new session the detailed router routes every net again over the wires
+# that it reads back, which gave 540,423 shorts in its first pass on run 15.
+# Every signal wire is therefore removed and the block is routed again on
+# the global route, which keeps the guides of the unchanged nets.
+set removed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr removed
     }
-    incr changed
 }
-utl::info FLW 962 "$changed nets changed by the repair are routed again."
+utl::info FLW 962 "Wires of $removed nets removed for the new route."
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
-# One antenna round on the new wires
-if {[check_antennas]} {
+# Antenna rounds on the new wires, as in the flow's routing step
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 }
