@@ -205,7 +205,7 @@ lies inside one clock.
 ------------------------------------
 
 Each landing reads both constraint files on the placed database in OpenROAD
-with the placed-database check of section 9.9. Sign-off then runs its early
+with the placed-database check of section 9.10. Sign-off then runs its early
 checks on the same database. Before scan stitching the tied scan outputs are
 reported as notes.
 

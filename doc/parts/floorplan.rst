@@ -370,29 +370,46 @@ own chain of tree buffers to the first net that clocks the SRAM at least
 0.1 ns ahead of the earliest of those registers at the slow corner. The walk
 stops at any cell other than a buffer, so that no gating changes.
 
+Two steps shorten and even out the tree. The kit's only scan clock gate,
+``sg13g2_slgcp_1``, has drive strength 1, and the tree builder puts the roots
+of a gate's subtrees at the centre of its loads, up to 575 µm away.
+``flow/cts_setup.tcl`` therefore puts a ``sg13g2_buf_8`` beside every clock
+gate with more than one load before the tree is built, so that the gate
+drives one pin and the buffer drives the wire (run 14). The builder skips a
+net that holds a buffer of the resizer, so each of these buffers is marked
+as part of the netlist. After the tree, ``flow/clock_balance.tcl`` puts
+chains of ``sg13g2_buf_2`` in front of the driver of every leaf net whose
+registers arrive more than 0.45 ns before the latest register at the slow
+corner. Only register clock pins count, since the SRAMs are clocked early on
+purpose.
+
+The repair of the routed block (section 7.11) adds two more fixes on the
+extracted wires. Every register whose clock slew exceeds 120 ps at the slow
+corner gets a ``sg13g2_buf_16`` of its own on its net, and every clock net
+with more than eight loads is split into groups of at most eight behind
+buffers of their own.
+
 ``flow/stage_report.tcl`` writes the slack at each corner, the insertion
 delay and skew of each clock, and the lead of each SRAM clock after the tree
 and after global routing. Insertion delay is the latest arrival at a
 register or SRAM clock pin, and skew is the spread of those arrivals. The
-figures of run 12 after the tree are given below.
+figures of run 17 at global route are given below. The figures of the routed
+block are given in the README and in the record of run 17.
 
-=========  ======  =====  ==============  =========
-Clock      Corner  Sinks  Insertion (ns)  Skew (ns)
-=========  ======  =====  ==============  =========
-``clk``    slow    7184   3.512           0.682
-``clk``    fast    7184   1.455           0.304
-``uc_clk`` slow    57     0.967           0.042
-``uc_clk`` fast    57     0.386           0.020
-=========  ======  =====  ==============  =========
+==========  ======  =====  ==============  =========
+Clock       Corner  Sinks  Insertion (ns)  Skew (ns)
+==========  ======  =====  ==============  =========
+``clk``     slow    7184   3.033           0.577
+``clk``     fast    7184   1.250           0.271
+``uc_clk``  slow    57     1.027           0.061
+``uc_clk``  fast    57     0.414           0.031
+==========  ======  =====  ==============  =========
 
-Every SRAM leads its read registers by 61 ps or more at the slow corner and
-by 30 ps or more at the fast corner. The ``clk`` tree misses the limits of
-3.0 ns of insertion and 0.6 ns of skew at the slow corner and meets them at
-the fast corner. Its latest registers sit behind two clock gates, a unit gate
-of the RTL and a gate that synthesis added. The unit gate is the kit's only
-scan clock gate, with drive strength 1, and takes up to 0.72 ns because its
-output runs up to 575 µm to the root of the subtree of the gates behind it.
-The tree builder pads every other branch to that latency with delay buffers.
+The latest registers sit behind two clock gates, a unit gate of the RTL and a
+gate that synthesis added, and the branches without gates carry chains of up
+to 18 delay buffers of the builder's latency balancing. The insertion delay is
+therefore set by the gated branches and by the 2.9 mm width of the core,
+which the tree crosses from the ``clk`` pin on the west edge.
 
 7.11 Routing and finishing
 --------------------------
@@ -423,20 +440,28 @@ TopMetal1   vertical    300,141    196,170     6,049    3.1%
 
 ``flow/global_route_check.tcl`` stops the flow before detailed routing when
 the global route or any incremental route after repair leaves a gcell over
-capacity. It then repairs antennas with a ratio margin of 30%, so that the
-detours of the detailed router stay under the limit. Timing is repaired on
-the global route's parasitics by the flow, with the margins of section 7.10.
-After detailed routing, the gaps in the rows are filled with
-``sg13g2_fill_1`` to ``sg13g2_fill_8`` only, because the kit's decap cells
-break its rule M1.b. The platform's layer map streams every pin both as a
-drawn shape on datatype 0 and as a pin shape on datatype 2, so the kit's
-deck needs no copy of the pins on another datatype.
+capacity. It then repairs antennas with a ratio margin of 50%. The detailed
+router's detours still took 80 to 87 nets over the limit (runs 15 and 17),
+and the flow's antenna loop after detailed routing adds diodes and routes
+again until none is left. Timing is repaired on the global route's
+parasitics by the flow, with the margins of section 7.10. After detailed
+routing, the gaps in the rows are filled with ``sg13g2_fill_1`` to
+``sg13g2_fill_8`` only, because the kit's decap cells break its rule M1.b.
+The platform's layer map streams every pin both as a drawn shape on datatype
+0 and as a pin shape on datatype 2, so the kit's deck needs no copy of the
+pins on another datatype.
 
-In run 12 the global route had no overflow, the antenna repair added 91
-diodes and left no violation, and the trunks kept to Metal4 and Metal5
-outside pin accesses of at most 7.2 µm. The detailed router reached no
-violation in seven iterations (36 minutes on eight threads) and put nothing
-on TopMetal2. The antenna check on its wires then found 87 nets over the
-limit, and the repair loop after detailed routing added 142 diodes. That
-loop, fill, the GDS and its decks had not finished when this section was
-written.
+The flow's estimate at global route missed what the extracted wires of run 15
+showed at sign-off: a 540 µm net on a ``sg13g2_nand3_1`` (setup -0.57 ns),
+hold on scan data pins (-0.069 ns) and removal of the ``uc_rst_n`` bypass in
+mode ``shift`` (-1.53 ns). ``flow/eco.tcl`` therefore repairs the routed and
+filled block once more before the final report. It extracts the wires with
+the kit's rules and reads them at both corners, removes the fill, fixes the
+clock slew and fanout (section 7.10), repairs slew, capacitance and setup
+with a margin of 0.3 ns and hold with 0.1 ns in mode ``func``, and hold and
+removal in mode ``shift`` with the shift constraints read over the
+functional ones. The cells are then legalized, every signal wire is removed
+and the block is routed again on the incremental global route, with up to
+three antenna rounds, and filled. A detailed route in a new session over the
+wires that it reads back gave 540,423 shorts in its first pass, because the
+router routes every net again.

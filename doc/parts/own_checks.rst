@@ -2,7 +2,7 @@
 .. own_checks.rst : project checks beside the sign-off command
 .. ============================================================================
 
-9.7 Four-state simulation
+9.8 Four-state simulation
 -------------------------
 
 ``make four-state`` (``scripts/four_state.sh``) runs the testbench
@@ -52,14 +52,14 @@ neither reset nor loaded, after the shortest legal reset, through a timer
 start and the first samples. It does not show this for other sequences (a reset
 of one domain alone, a stop, a reset in mid-traffic), which the testbench
 covers from random start states, nor for a netlist with a clock tree, whose clock
-tree makes the PDK's flop models lose bits in Icarus (section 9.8).
+tree makes the PDK's flop models lose bits in Icarus (section 9.9).
 
-9.8 Scan shift simulation
+9.9 Scan shift simulation
 -------------------------
 
-``make scan-shift`` (``scripts/scan_shift.sh``) takes the newest database
-with stitched chains (``4_cts``, ``5_route`` or ``6_final``) and the chain
-report ``scan_chains.txt`` written beside it by the flow, writes the
+``make scan-shift`` (``scripts/scan_shift.sh``) takes the final database
+(``6_final.odb``) and the chain report ``scan_chains.txt`` written beside
+it by the flow, writes the
 database's netlist, and runs ``tests/scan/scan_shift_tb.sv`` on it in
 Icarus Verilog. The report gives each chain's elements in order with the
 clock that shifts them. The length L of a chain is its flop count, because
@@ -89,8 +89,8 @@ order of the report (two swapped flops pass), that every flop is in some
 chain, or capture mode. Without delays it cannot tell the phase of the
 lockup latch or any other timing, which sign-off checks in mode ``shift``.
 
-9.9 Placed-database check
--------------------------
+9.10 Placed-database check
+--------------------------
 
 The landing checks run ``scripts/check_placed.tcl`` on the globally placed
 database with each mode's constraints. It fails on a constraint that matches
@@ -122,7 +122,60 @@ inputs must pass.
        ``constraints/func.sdc``
      - ``input ports missing set_input_delay: in_first``
 
-9.10 Results
+9.11 Clock insertion delay and skew
+-----------------------------------
+
+``make clocks`` (``scripts/check_clocks.tcl``) reads the final database, the
+flow's extracted parasitics (``6_final.spef``, nominal rules) and the
+functional constraints, one corner a session, and takes the late clock
+arrival at every register and SRAM clock pin. Insertion delay is the latest
+arrival of a clock and skew the spread of its arrivals. Each clock fails at
+a corner where the insertion exceeds 3.0 ns or the skew 0.6 ns. A missing
+file, a clock pin without arrival or a clock without sinks also fails. A
+third run hangs 2 pF on the root net ``clk`` and must fail on the insertion
+of ``clk``.
+
+The constraints set no ``set_max_transition -clock_path``, so the project
+has no clock-pin slew check of its own. Sign-off limits the clock-pin slew
+at the typical corner.
+
+9.12 Rule compliance
+--------------------
+
+``make rules`` (``scripts/check_rules.py``) reads the routed database and
+reports the yield rules of section 7.6 with zero exceptions allowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Exception
+   * - ``trunk_rule``
+     - A clock net that feeds no register or SRAM clock pin without the rule
+       ``clock_trunk``
+   * - ``trunk_routed``
+     - Such a net without a routed wire
+   * - ``trunk_width``
+     - A Metal4 or Metal5 segment of such a net narrower than twice the
+       layer's minimum width
+   * - ``trunk_layer``
+     - A segment of such a net off Metal4 and Metal5 longer than 10 µm, the
+       length taken as a pin access
+   * - ``padding``
+     - A cell within one site of a clock gate or of a cell with five or more
+       signal pins in the same row (fill cells aside)
+   * - ``reserved_blockages``
+     - A count of Metal5 blockages other than one per reserved track
+   * - ``reserved_track``
+     - Any signal wire, via or supply shape on Metal5 that overlaps the
+       minimum-width wire of a reserved track
+
+A second run plants a trunk net without its rule, a Metal5 wire along a
+reserved track and a cell moved against a clock gate, and must fail
+``trunk_rule``, ``reserved_track`` and ``padding``.
+
+9.13 Results
 ------------
 
 The results of the own checks are given in the table below. They come from
