@@ -50,5 +50,5 @@ shown by this run.
 Not checked
 -----------
 
-The tree of this run was not routed. The change went into commit f507004 and
-the clean rebuild of run 16.
+The tree of this run was not routed. The change went into commit f507004,
+which the clean rebuilds of runs 16 and 17 started from.

@@ -30,21 +30,29 @@ on TopMetal1.
 Sign-off
 --------
 
-Every layout check that had finished when this record was written passed,
-apart from stale rows of ``signoff/pending``: placement, macros, grid,
-routing, antenna, the back-end DRC rules (no marker), equivalence, structure,
-crossings, parasitics, corners, constraints and exceptions. The misses are
-given below.
+The whole run took 72 minutes on four cores. Its verdict was
+``SIGNOFF FAIL``, with these checks open on real misses: slack, electrical
+and clocks. Every other check that failed did so only on a row of
+``signoff/pending`` under which nothing failed any more, or on an
+``[[allow]]`` entry (the lockup latch's tie cell) that matched nothing. The
+kit's DRC rules (back and front end, extra rules left out) found no marker,
+LVS matched, gate-level simulation passed on both netlists from every start,
+the final netlist was proved equal to the synthesized one and to the RTL, and
+the mutants gave 90% in both draws. The main figures are given below.
 
-==========================================  ==================================  ===========================================
-Item                                        Figure                              Cause
-==========================================  ==================================  ===========================================
-setup, func, slow                           -0.570 ns, 3 endpoints              a 540 µm net on a ``sg13g2_nand3_1`` into a MAC lane operand
-hold, func and shift, fast                  -0.069 ns, 20 endpoints             scan data pins between chain neighbours
-removal, shift, slow                        -1.533 ns, 22 endpoints             ``uc_rst_n`` reaches the FIFO reset synchronizer before its late clock
-clock-pin slew, typical                     178 ps, 5 pins (limit 150)          registers on a 1.4 mm tree net
-slew, capacitance, fanout                   23, 16 and 12 pins                  long nets, SRAM outputs, two leaf buffers with 16 loads
-==========================================  ==================================  ===========================================
+================================  ==========================================
+Figure                            Run 15
+================================  ==========================================
+Die                               2923.20 x 1958.04 µm, 5.724 mm²
+Cell area, utilization            1.244 mm², 59.3% with the macros
+Wire length, vias                 3.99 m, 495,029
+Power, func workload              31.8 mW, 13.5 mW of it in the clock tree
+IR drop, feed points              0.135% (1.6 mV)
+Clock latency, skew (clk, slow)   2.865 ns mean, 0.698 ns
+Clock-pin slew, typical           178 ps
+================================  ==========================================
+
+The misses are given below.
 
 The flow's own extraction read setup -0.072 ns and hold -0.048 ns on the same
 database, so the flow's repair at global route left these misses in. The
@@ -74,6 +82,6 @@ padded flops.
 Not checked
 -----------
 
-Gate-level simulation, power, IR drop, LVS and the front-end DRC rules had not
-finished when the repair of run 17 was started. The figures above are those of
-``build/signoff-r15/report.json`` at that time.
+The rule check and the sign-off read the database of commit 309ff66's
+scripts, which had no repair on extracted wires. The own scan-shift,
+four-state and clock checks were not run on this database.

@@ -11,3 +11,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 11-global-route,uncommitted,5_1_grt (stopped in antenna repair),0.101,0.000,0.100,0,not run,not measured
 12-scan-enable-route,uncommitted,5_2_route (antenna reroute unfinished),0.107,0.000,0.055,0,0 router markers before antenna repair,3330018
 13-landing-checks,309ff66,3_place,-0.07,-0.07,not run,not run,not run,3199124
+14-gate-buffers,f507004,4_cts,0.066,0.000,0.099,not run,not run,not measured
+15-first-gds,309ff66,6_final sign-off,-0.570,-1.003,-1.533,0,0,3330911
+16-clean-rebuild,f507004,5_1_grt (stopped in detailed route),0.079,0.000,0.032,0,not run,not measured
