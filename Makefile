@@ -158,13 +158,13 @@ clocks:
 	mkdir -p build/checks/clocks
 	$(CLOCK_CHECK) CHECK_CORNER=slow CHECK_LIBS="$(SLOW_LIBS)" \
 	    openroad -exit -no_init -no_splash scripts/check_clocks.tcl > build/checks/clocks/slow.log 2>&1; \
-	    slow=$$?; grep -E "^(uc_clk|clk) |^CLOCKS" build/checks/clocks/slow.log; \
+	    slow=$$?; grep -E "^(uc_clk|clk|sram) |^CLOCKS" build/checks/clocks/slow.log; \
 	$(CLOCK_CHECK) CHECK_CORNER=fast CHECK_LIBS="$(FAST_LIBS)" \
 	    openroad -exit -no_init -no_splash scripts/check_clocks.tcl > build/checks/clocks/fast.log 2>&1; \
-	    fast=$$?; grep -E "^(uc_clk|clk) |^CLOCKS" build/checks/clocks/fast.log; \
+	    fast=$$?; grep -E "^(uc_clk|clk|sram) |^CLOCKS" build/checks/clocks/fast.log; \
 	$(CLOCK_CHECK) CHECK_CORNER=fast CHECK_LIBS="$(FAST_LIBS)" CHECK_PLANT=1 \
 	    openroad -exit -no_init -no_splash scripts/check_clocks.tcl > build/checks/clocks/planted.log 2>&1; \
-	    planted=$$?; grep -E "^(uc_clk|clk) |^CLOCKS" build/checks/clocks/planted.log; \
+	    planted=$$?; grep -E "^(uc_clk|clk|sram) |^CLOCKS" build/checks/clocks/planted.log; \
 	    if [ $$planted -eq 0 ]; then echo "CLOCKS FAIL: the planted load was not caught"; exit 1; fi; \
 	    grep -q "^clk .*insertion.*FAIL" build/checks/clocks/planted.log || { echo "CLOCKS FAIL: planted run failed for another reason"; exit 1; }; \
 	    echo "planted load caught"; test $$slow -eq 0 -a $$fast -eq 0

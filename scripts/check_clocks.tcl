@@ -9,6 +9,7 @@
 # Insertion delay is the latest clock arrival at any register or SRAM clock
 # pin of a clock, and skew the spread of those arrivals. The limits are those
 # of the specification's clock tree: 3.0 ns of insertion and 0.6 ns of skew.
+# Each SRAM must also be clocked no later than its read registers.
 # With CHECK_PLANT=1, 2 pF is hung on the clock root net, which must fail.
 
 set max_insertion_ns 3.0
@@ -96,6 +97,37 @@ foreach clock {clk uc_clk} {
     }
     puts [format "%-6s %-5s sinks %5d  insertion %6.3f ns (limit %.1f)  skew %6.3f ns (limit %.1f)  %s" \
         $clock $corner $count $high $max_insertion_ns $skew $max_skew_ns $verdict]
+}
+
+# Each SRAM must be clocked no later than the registers that take its read
+# data, found from its output pins as in the flow's stage report
+source [file join [file dirname [info script]] .. flow stage_report.tcl]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach port {A B} {
+        set clock_pin [get_pins -quiet "[$inst getName]/${port}_CLK"]
+        if {[llength $clock_pin] == 0} {
+            continue
+        }
+        set captures [read_registers [$inst getName] $port]
+        if {[llength $captures] == 0} {
+            continue
+        }
+        set earliest Inf
+        foreach pin $captures {
+            set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+        }
+        set lead [expr {$earliest - [get_property $clock_pin arrival_max_rise]}]
+        set verdict pass
+        if {$lead < 0} {
+            set verdict FAIL
+            incr failures
+        }
+        puts [format "sram   %-5s %-28s lead %+.3f ns over %3d read registers  %s" \
+            $corner "[$inst getName]/${port}_CLK" $lead [llength $captures] $verdict]
+    }
 }
 
 if {$failures} {
