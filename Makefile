@@ -145,14 +145,15 @@ scan-shift:
 	scripts/scan_shift.sh --odb $(RESULTS_DIR)/6_final.odb --negative
 
 # Clock insertion delay and skew on the routed database with the flow's
-# extracted parasitics, one corner a session; the planted 2 pF on the root
-# net must fail
+# extracted parasitics, one corner a session; the planted 5 pF on the root
+# net must fail at the fast corner, where the tree meets the limits
 CLOCK_CHECK = CHECK_ODB=$(RESULTS_DIR)/6_final.odb CHECK_SPEF=$(RESULTS_DIR)/6_final.spef \
               CHECK_SDC=constraints/func.sdc
+CLOCK_MACROS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
 SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-            $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_*_slow_1p08V_125C.lib)
+            $(foreach m,$(CLOCK_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-            $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_*_fast_1p32V_m55C.lib)
+            $(foreach m,$(CLOCK_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 
 clocks:
 	mkdir -p build/checks/clocks

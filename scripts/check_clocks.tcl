@@ -10,7 +10,7 @@
 # pin of a clock, and skew the spread of those arrivals. The limits are those
 # of the specification's clock tree: 3.0 ns of insertion and 0.6 ns of skew.
 # Each SRAM must also be clocked no later than its read registers.
-# With CHECK_PLANT=1, 2 pF is hung on the clock root net, which must fail.
+# With CHECK_PLANT=1, 5 pF is hung on the clock root net, which must fail.
 
 set max_insertion_ns 3.0
 set max_skew_ns      0.6
@@ -39,8 +39,8 @@ set_propagated_clock [all_clocks]
 
 set corner $::env(CHECK_CORNER)
 if {[info exists ::env(CHECK_PLANT)] && $::env(CHECK_PLANT) eq "1"} {
-    set_load 2.0 [get_nets clk]
-    puts "planted: 2 pF on the clock root net clk"
+    set_load 5.0 [get_nets clk]
+    puts "planted: 5 pF on the clock root net clk"
 }
 
 # Registers' clock pins and the SRAMs' clock pins

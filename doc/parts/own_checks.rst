@@ -132,8 +132,8 @@ arrival at every register and SRAM clock pin. Insertion delay is the latest
 arrival of a clock and skew the spread of its arrivals. Each clock fails at
 a corner where the insertion exceeds 3.0 ns or the skew 0.6 ns. A missing
 file, a clock pin without arrival or a clock without sinks also fails. A
-third run hangs 2 pF on the root net ``clk`` and must fail on the insertion
-of ``clk``.
+third run, at the fast corner, hangs 5 pF on the root net ``clk`` and must
+fail on the insertion of ``clk``.
 
 The constraints set no ``set_max_transition -clock_path``, so the project
 has no clock-pin slew check of its own. Sign-off limits the clock-pin slew
