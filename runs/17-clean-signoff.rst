@@ -82,3 +82,74 @@ failed on seven antenna diodes within one site of padded cells::
 The step had run for about 100 minutes and wrote nothing. The check now only warns
 (commit 42d5f9f), and a run of the repair from end to end is still to come.
 
+
+Finish and sign-off
+-------------------
+
+The block was finished from the routed database without the repair, and the
+whole sign-off ran in 34 minutes on twelve cores::
+
+    SIGNOFF OPEN aoede_mod (not signed off): 26 passed; open: slack, clocks, electrical
+
+Every other check passed: lock, design, bench, coverage, mutants (90% and
+90%), gate-level simulation, size, equivalence, RTL, structure, crossings,
+placement, macros, grid, routing (no marker), antenna, power, IR drop, DRC
+(no marker, extra rules left out), LVS, corners, parasitics, constraints,
+exceptions, sdc and goals. The worst slack of each mode and corner is given
+below. Hold in mode ``shift`` includes the removal checks.
+
+=====  ===========  ==========  =========
+Mode   Corner       Setup       Hold
+=====  ===========  ==========  =========
+func   slow         -0.483 ns   -0.035 ns
+func   typical      +2.420 ns   -0.036 ns
+func   fast         +3.515 ns   -0.063 ns
+shift  slow         +15.808 ns  -1.154 ns
+shift  typical      +16.887 ns  -0.793 ns
+shift  fast         +17.503 ns  -0.610 ns
+=====  ===========  ==========  =========
+
+The worst setup path runs from ``u_mac_engine.op[4]`` to a MAC lane operand
+over long nets (4 endpoints, -1.225 ns in all). Hold misses are on SRAM
+write data and scan data pins (16 endpoints at the fast corner), and the
+removal misses on the 22 flops that ``uc_rst_n`` reaches through the test
+bypass. Electrical misses 14 slew pins, 22 capacitance pins (SRAM outputs up
+to 90 fF against 64 fF) and 12 clock roots with 16 loads, and the clock-pin
+slew at the typical corner reaches 180 ps (limit 150).
+
+================================  ==========================================
+Figure                            Run 17
+================================  ==========================================
+Die                               2923.20 x 1958.04 µm, 5.724 mm²
+Cell area, utilization            1.252 mm², 59.4% with the macros
+Logic cells                       63,843
+Wire length                       4.03 m
+Power, func workload              31.96 mW, 13.6 mW in the clock tree
+IR drop, feed points              0.133% (1.6 mV)
+Clock latency, skew (sign-off)    2.663 ns mean, 0.590 ns
+================================  ==========================================
+
+Own checks
+----------
+
+``make own-checks`` ran on the final database::
+
+    clk    slow  sinks  7184  insertion  3.113 ns (limit 3.0)  skew  0.625 ns (limit 0.6)  FAIL
+    clk    fast  sinks  7184  insertion  1.436 ns (limit 3.0)  skew  0.268 ns (limit 0.6)  pass
+    uc_clk slow  sinks    57  insertion  1.030 ns (limit 3.0)  skew  0.051 ns (limit 0.6)  pass
+    sram   slow  u_cellframe0.u_macro/A_CLK   lead -0.084 ns over  64 read registers  FAIL
+    FAIL  trunk_layer          333 exceptions
+    FAIL  padding              4 exceptions
+    PASS  reserved_track       0 exceptions
+
+The four-state run (RTL and netlist), the scan shift through all eight
+chains of the final database, the utilization check (56.01%) and every
+planted fault passed or were caught. The clock and rule checks fail on the
+figures above, which stand in ``signoff/pending``.
+
+Not checked
+-----------
+
+The routed repair has not finished a run. The handoff views (``make
+handoff``) were not built. The kit's extra DRC rules and the density rules
+were not run.

@@ -14,4 +14,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 14-gate-buffers,f507004,4_cts,0.066,0.000,0.099,not run,not run,not measured
 15-first-gds,309ff66,6_final sign-off,-0.570,-1.003,-1.533,0,0,3330911
 16-clean-rebuild,f507004,5_1_grt (stopped in detailed route),0.079,0.000,0.032,0,not run,not measured
-17-clean-signoff,921cc95 to 42d5f9f,6_final sign-off,-0.483,-1.225,-1.154,0,see record,not measured
+17-clean-signoff,921cc95 to 42d5f9f,6_final sign-off,-0.483,-1.225,-1.154,0,0,3339422
