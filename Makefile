@@ -28,7 +28,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_VARIANT=$(FLOW_VARIANT) SDC_FILE=$(SDC_FILE) \
        MAC_LANES=$(MAC_LANES) NUM_CORES=8
 
-.PHONY: model bench synth floorplan place congestion cts grt route finish clean ci
+.PHONY: model bench synth floorplan place congestion cts grt route finish eco clean ci
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LEF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -116,6 +116,13 @@ route:
 finish:
 	$(ORFS) clean_finish
 	$(ORFS) finish
+	$(call picture,6_final)
+
+# The finishing step with the repair on extracted wires (flow/eco.tcl) in
+# its density-fill hook, which make layout leaves out
+eco:
+	$(ORFS) clean_finish
+	$(ORFS) finish POST_DENSITY_FILL_TCL=$(CURDIR)/flow/eco.tcl
 	$(call picture,6_final)
 
 # Trial global route of the placement, for the congestion map
@@ -206,7 +213,8 @@ own-checks:
 # Sign-off
 # ----------------------------------------------------------------------------
 # make signoff rebuilds the level from the sources to GDS, runs the whole
-# sign-off in both modes and records its figures, then runs the own checks.
+# sign-off in both modes and records its figures, then runs the own checks
+# and writes the hand-off views.
 # The verdict of each part is printed; the target fails if any part failed.
 .PHONY: layout signoff signoff-run handoff
 
@@ -243,6 +251,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 check-negative:

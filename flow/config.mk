@@ -133,7 +133,8 @@ export FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
-# Setup, hold and removal are repaired once more on the extracted wires of
-# the routed block, in both modes, before the final report and the GDS.
-export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
+# The repair on the extracted wires of the routed block (flow/eco.tcl) is
+# left out of the finishing step. It has not finished a run end to end
+# within a session, and its repairs are made before routing with wider
+# margins instead (global_route_setup.tcl). make eco runs it on its own.
 export ECO_FILL_CELLS        = $(FILL_CELLS)

@@ -12,18 +12,31 @@ source $::env(FLOW_DIR)/stage_report.tcl
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# SRAM clocks
+# Fanout and slew of the tree
 # ----------------------------------------------------------------------------
-source $::env(FLOW_DIR)/sram_clocks.tcl
+source $::env(FLOW_DIR)/clock_fanout.tcl
 
 # ----------------------------------------------------------------------------
 # Early leaves
 # ----------------------------------------------------------------------------
-# The buffer insertion needs parasitics of the netlist as the SRAM clock
-# moves left it
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/clock_balance.tcl
+
+# ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
+# The SRAM clocks move last, on the arrivals that the balance left, because
+# a balance after them delayed four SRAMs behind their read registers
+# (run 17)
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/sram_clocks.tcl
+
+# ----------------------------------------------------------------------------
+# Reset bypass for shift
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/reset_delay.tcl
+global_connect
 
 # ----------------------------------------------------------------------------
 # Setup and hold repair

@@ -11,25 +11,6 @@
 set sram_lead 0.10
 set block [ord::get_db_block]
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc load_count {net} {
-    set count [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr count
-        }
-    }
-    return $count
-}
-
 report_worst_slack -max > /dev/null
 
 set moved 0
