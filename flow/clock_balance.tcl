@@ -8,7 +8,9 @@
 # registers all arrive more than balance_skew ahead of the latest register is
 # delayed by a chain of buffers in front of its driver. Only register clock
 # pins count: the SRAMs are clocked early on purpose (sram_clocks.tcl).
-set balance_skew   0.45
+# The spread grew from 0.45 ns on this estimate to 0.625 ns on the extracted
+# wires of run 17, the SRAMs' lead included, so the goal here is 0.35 ns.
+set balance_skew   0.35
 set balance_buffer sg13g2_buf_2
 set balance_step   0.13
 
@@ -22,6 +24,9 @@ set leaves [dict create]
 foreach pin [all_registers -clock_pins] {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] == 0 || [get_property [lindex $clocks 0] name] ne "clk"} {
+        continue
+    }
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
         continue
     }
     set time [arrival $pin slow]

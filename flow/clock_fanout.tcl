@@ -1,18 +1,13 @@
 # ============================================================================
-# clock_fanout.tcl : fanout and slew limits on the built tree
+# clock_fanout.tcl : fanout limit on the built tree
 # ============================================================================
 
-set block [ord::get_db_block]
-set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-
-# ----------------------------------------------------------------------------
-# Fanout
-# ----------------------------------------------------------------------------
 # The kit's fanout limit of 8 binds clock nets too, and the tree builder
 # left the roots of 12 gated subtrees with 16 loads, its dummy loads
 # included (run 17). The loads of such a net are split in order of their
 # place into groups of at most 8, and each group after the first gets a copy
 # of the driving buffer on the same input net, so that no level is added.
+set block      [ord::get_db_block]
 set max_fanout 8
 set clones 0
 foreach net [$block getNets] {
@@ -67,38 +62,3 @@ foreach net [$block getNets] {
     }
 }
 utl::info FLW 943 "Clock fanout: $clones buffers copied on nets over $max_fanout loads."
-
-# ----------------------------------------------------------------------------
-# Clock-pin slew
-# ----------------------------------------------------------------------------
-# Sign-off limits the clock-pin slew to 150 ps at the typical corner. Run 15
-# and run 17 had registers hung on tree nets of up to 1.4 mm, which reached
-# 178 and 180 ps. Registers whose clock slew exceeds 120 ps at the slow
-# corner get a buffer of their own at their centre, on each such net.
-estimate_parasitics -placement
-report_worst_slack -max > /dev/null
-set slow_sinks [dict create]
-foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > 0.12} {
-        set iterm [sta::sta_to_db_pin $pin]
-        dict lappend slow_sinks [[$iterm getNet] getName] $pin
-    }
-}
-set index 0
-dict for {net_name pins} $slow_sinks {
-    set x 0
-    set y 0
-    foreach pin $pins {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-        set x [expr {$x + $pin_x}]
-        set y [expr {$y + $pin_y}]
-    }
-    set count [llength $pins]
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-        -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
-        -buffer_name "clkslew_$index" -net_name "clkslew_net_$index"
-    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-    incr index
-}
-utl::info FLW 944 "Clock slew: buffers on $index nets for [llength [concat {*}[dict values $slow_sinks]]] registers."

@@ -12,7 +12,7 @@ source $::env(FLOW_DIR)/stage_report.tcl
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Fanout and slew of the tree
+# Clock fanout
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/clock_fanout.tcl
 

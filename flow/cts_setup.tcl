@@ -9,6 +9,24 @@ source $::env(FLOW_DIR)/padding.tcl
 set_wire_rc -clock -layer Metal4
 
 # ----------------------------------------------------------------------------
+# Clock input buffers
+# ----------------------------------------------------------------------------
+# The port's driver drove the whole wire from the west edge to the first
+# tree buffer, 130 fF, in 0.25 ns at the slow corner (run 17), and that
+# delay adds to the insertion delay of every register. A sg13g2_buf_16 at
+# each clock pin takes the wire instead.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach port_name {clk uc_clk} {
+    set bterm [[ord::get_db_block] findBTerm $port_name]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [[$bterm getNet] getName]] \
+        -location [list $x $y] -buffer_name "clkin_$port_name" -net_name "clkin_net_$port_name"]
+    [sta::sta_to_db_inst $buffer] setSourceType NETLIST
+}
+
+# ----------------------------------------------------------------------------
 # Buffers behind the clock gates
 # ----------------------------------------------------------------------------
 # The kit's only scan clock gate, sg13g2_slgcp_1, has drive strength 1. The
@@ -36,7 +54,6 @@ foreach inst [[ord::get_db_block] getInsts] {
         continue
     }
     lassign [$inst getLocation] x y
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name "clkgate_buf_$gate_buffers" -net_name "clkgate_net_$gate_buffers"

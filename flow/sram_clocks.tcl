@@ -10,6 +10,15 @@
 # other than a buffer, so that no gating changes.
 set sram_lead 0.10
 set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# A gate wired straight to a tap hung its wire, up to 1 mm, on the trunk
+# above it and made every register below that tap later (0.11 ns at the
+# slow corner in the tree step of run 18's trial). Each moved gate is
+# therefore driven by a buffer of its own at the tap, whose delay is counted
+# as tap_delay.
+set tap_buffer sg13g2_buf_8
+set tap_delay  0.12
 
 report_worst_slack -max > /dev/null
 
@@ -53,7 +62,7 @@ foreach inst [$block getInsts] {
             set input [$buffer findITerm A]
             set net [$input getNet]
             set reached [arrival [sta::find_pin "[$buffer getName]/A"] slow]
-            if {[load_count $net] < 8 && $reached + $through <= $target} {
+            if {[load_count $net] < 8 && $reached + $tap_delay + $through <= $target} {
                 set chosen $net
                 break
             }
@@ -65,6 +74,14 @@ foreach inst [$block getInsts] {
         set old [$gate_clock getNet]
         $gate_clock disconnect
         $gate_clock connect $chosen
+        # insert_buffer needs parasitics of the edited net (EST-0104)
+        estimate_parasitics -placement
+        set tap [net_driver $chosen]
+        lassign [[expr {$tap eq "NULL" ? $buffer : [$tap getInst]}] getLocation] x y
+        insert_buffer -buffer_cell $tap_buffer -net [get_nets -of_objects $gate_pin] -load_pins $gate_pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name "sram_tap_$moved" -net_name "sram_tap_net_$moved"
+        [$gate_clock getNet] setSigType CLOCK
         incr moved
 
         # Buffers left driving nothing go with their nets
@@ -78,7 +95,7 @@ foreach inst [$block getInsts] {
             odb::dbNet_destroy $old
             set old $upstream
         }
-        utl::info FLW 993 "[$gate getName] moved to [$chosen getName], [format %.3f [expr {$target + $sram_lead - $reached - $through}]] ns ahead of the read registers."
+        utl::info FLW 993 "[$gate getName] moved to [$chosen getName], [format %.3f [expr {$target + $sram_lead - $reached - $tap_delay - $through}]] ns ahead of the read registers."
     }
 }
 utl::info FLW 994 "$moved SRAM clock gates moved up the tree."

@@ -379,15 +379,47 @@ drives one pin and the buffer drives the wire (run 14). The builder skips a
 net that holds a buffer of the resizer, so each of these buffers is marked
 as part of the netlist. After the tree, ``flow/clock_balance.tcl`` puts
 chains of ``sg13g2_buf_2`` in front of the driver of every leaf net whose
-registers arrive more than 0.45 ns before the latest register at the slow
-corner. Only register clock pins count, since the SRAMs are clocked early on
-purpose.
+registers arrive more than 0.35 ns before the latest register at the slow
+corner.
 
-The repair of the routed block (section 7.11) adds two more fixes on the
-extracted wires. Every register whose clock slew exceeds 120 ps at the slow
-corner gets a ``sg13g2_buf_16`` of its own on its net, and every clock net
-with more than eight loads is split into groups of at most eight behind
-buffers of their own.
+The port's driver drove the whole wire from the west edge to the first tree
+buffer, 130 fF, in 0.25 ns at the slow corner (run 17), and that delay adds
+to the insertion delay of every register. ``flow/cts_setup.tcl`` therefore
+also puts a ``sg13g2_buf_16`` at each clock pin before the tree is built.
+
+Three steps follow on the built tree. The builder left the roots of 12 gated
+subtrees with 16 loads, its dummy loads included (run 17), against the kit's
+fanout limit of 8. ``flow/clock_fanout.tcl`` splits the loads of every clock
+net with more than eight by position into groups of at most eight, and each
+group after the first gets a copy of the driving buffer on the same input
+net, so that no level is added. The leaf balance follows, and the SRAM clock
+moves come last, on the arrivals that the balance left. In run 17 the balance
+ran after the moves and delayed four SRAMs behind their read registers by up
+to 84 ps. The balance counts register clock pins only, and its goal of
+0.35 ns leaves room for the growth of the spread from the tree estimate to
+the extracted wires, which was 0.18 ns in run 17 with the SRAMs' lead
+included.
+
+A buffer of its own for every register whose clock slew exceeds 120 ps at the
+slow corner was tried in the tree step on the estimate of the placed wires.
+The estimate flagged 74 registers and two SRAM clock pins, where the
+extracted wires of run 17 had one register over the sign-off limit, and the
+added level raised the latest arrival by 0.25 ns. The step was therefore
+left out.
+
+In mode ``shift`` the reset pins reach the flops' clear pins past the
+synchronizers, and ``uc_rst_n`` is timed on ``uc_clk``, whose tree is about
+2 ns shorter than that of ``clk``. Its release reached the clear pins of the
+``clk`` flops of the egress FIFO's reset synchronizer 1.15 ns before their
+clock (removal, run 17), and the resizer repairs no removal check.
+``flow/reset_delay.tcl`` therefore walks back from each such clear pin to the
+first pin whose fanout holds only ``clk`` flops and puts a chain of
+``sg13g2_dlygate4sd3_1`` there, long enough to cover the latest ``clk``
+arrival at those flops less the mean ``uc_clk`` arrival, plus 0.3 ns, at the
+slow corner. On the tree of run 17 this takes 13 cells on three loads and
+turns the removal slack from -1.14 ns to +0.89 ns at the slow corner and
++0.22 ns at the fast corner. In mode ``func`` these paths stay within their
+bound of one core period.
 
 ``flow/stage_report.tcl`` writes the slack at each corner, the insertion
 delay and skew of each clock, and the lead of each SRAM clock after the tree
@@ -444,24 +476,35 @@ capacity. It then repairs antennas with a ratio margin of 50%. The detailed
 router's detours still took 80 to 87 nets over the limit (runs 15 and 17),
 and the flow's antenna loop after detailed routing adds diodes and routes
 again until none is left. Timing is repaired on the global route's
-parasitics by the flow, with the margins of section 7.10. After detailed
+parasitics by the flow, with the margins given below. After detailed
 routing, the gaps in the rows are filled with ``sg13g2_fill_1`` to
 ``sg13g2_fill_8`` only, because the kit's decap cells break its rule M1.b.
 The platform's layer map streams every pin both as a drawn shape on datatype
 0 and as a pin shape on datatype 2, so the kit's deck needs no copy of the
 pins on another datatype.
 
-The flow's estimate at global route missed what the extracted wires of run 15
-showed at sign-off: a 540 µm net on a ``sg13g2_nand3_1`` (setup -0.57 ns),
-hold on scan data pins (-0.069 ns) and removal of the ``uc_rst_n`` bypass in
-mode ``shift`` (-1.53 ns). ``flow/eco.tcl`` therefore repairs the routed and
-filled block once more before the final report. It extracts the wires with
-the kit's rules and reads them at both corners, removes the fill, fixes the
-clock slew and fanout (section 7.10), repairs slew, capacitance and setup
-with a margin of 0.3 ns and hold with 0.1 ns in mode ``func``, and hold and
-removal in mode ``shift`` with the shift constraints read over the
-functional ones. The cells are then legalized, every signal wire is removed
-and the block is routed again on the incremental global route, with up to
-three antenna rounds, and filled. A detailed route in a new session over the
-wires that it reads back gave 540,423 shorts in its first pass, because the
-router routes every net again.
+The flow's estimate at global route missed what the extracted wires showed
+at sign-off. In run 17, setup of +0.08 ns and hold of +0.05 ns at global
+route became -0.48 ns and -0.063 ns, and SRAM outputs under their limit of
+64 fF reached 90 fF. ``flow/global_route_setup.tcl`` therefore sets wider
+margins for the repairs of the global-route step than for those of the tree
+step, as listed below.
+
+=====================  ==========  ===========
+Margin                 Tree step   Global route
+=====================  ==========  ===========
+Setup                  0.1 ns      0.4 ns
+Hold                   0.1 ns      0.2 ns
+Capacitance            none        40%
+Slew                   none        30%
+=====================  ==========  ===========
+
+A repair on the extracted wires of the routed block stays outside
+``make layout``. ``flow/eco.tcl`` (``make eco``) repairs the routed and
+filled block in a new session and routes every signal net again, because a
+detailed route in a new session over the wires that it reads back gave
+540,423 shorts in its first pass. It ran once in full (run 17), took about
+100 minutes and stopped at its last placement check, so no database from it
+has been signed off. ``flow/route_repair.tcl`` makes the same repair inside
+the detailed-routing session, after the antenna rounds, so that the router
+takes only the nets that the repair changed. It is not part of the flow yet.
