@@ -42,34 +42,55 @@ foreach pin [all_registers -clock_pins] {
 }
 set target [expr {$latest - $balance_skew}]
 
-# Buffers in front of each early leaf's driver
-set chains 0
-set added  0
-dict for {net_name earliest} $leaves {
-    if {$earliest >= $target} {
-        continue
-    }
-    set net    [$block findNet $net_name]
+# Input pin of the cell that drives a clock net
+proc clock_input {net} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
-        continue
+        return NULL
     }
     set inst [$driver getInst]
     if {[string match "*lgcp*" [[$inst getMaster] getName]]} {
-        set input [$inst findITerm CLK]
-    } else {
-        set input ""
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                set input $iterm
-                break
-            }
+        return [$inst findITerm CLK]
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
         }
     }
-    if {$input eq "" || $input eq "NULL"} {
+    return NULL
+}
+
+# Chain length of each early leaf
+set counts [dict create]
+dict for {net_name earliest} $leaves {
+    if {$earliest < $target && [clock_input [$block findNet $net_name]] ne "NULL"} {
+        dict set counts $net_name [expr {int(ceil(($target - $earliest) / $balance_step))}]
+    }
+}
+
+# A leaf net can drive the buffer of another leaf, whose registers the
+# upper chain delays too (run 18 trial: two chains in series made a lower
+# leaf the latest). Each chain is therefore shortened by the chains above it.
+set chains 0
+set added  0
+dict for {net_name count} $counts {
+    set input [clock_input [$block findNet $net_name]]
+    set upstream 0
+    set above [$input getNet]
+    for {set depth 0} {$depth < 40 && $above ne "NULL"} {incr depth} {
+        if {[dict exists $counts [$above getName]]} {
+            incr upstream [dict get $counts [$above getName]]
+        }
+        set next [clock_input $above]
+        set above [expr {$next eq "NULL" ? "NULL" : [$next getNet]}]
+    }
+    set count [expr {$count - $upstream}]
+    if {$count <= 0} {
         continue
     }
-    set count [expr {int(ceil(($target - $earliest) / $balance_step))}]
+
+    # Buffers in front of the leaf's driver
+    set inst [$input getInst]
     lassign [$inst getLocation] x y
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     set pin_name "[$inst getName]/[[$input getMTerm] getName]"
