@@ -368,7 +368,10 @@ banks. An SRAM must be clocked no later than the registers that take its read
 data. ``flow/sram_clocks.tcl`` therefore moves each SRAM clock gate up its
 own chain of tree buffers to the first net that clocks the SRAM at least
 0.1 ns ahead of the earliest of those registers at the slow corner. The walk
-stops at any cell other than a buffer, so that no gating changes.
+stops at any cell other than a buffer, so that no gating changes. Each moved
+gate is driven by a ``sg13g2_buf_8`` of its own at the tap, whose delay is
+counted as 0.12 ns, so that the wire to the gate, up to 1 mm, does not load
+the trunk above the tap.
 
 Two steps shorten and even out the tree. The kit's only scan clock gate,
 ``sg13g2_slgcp_1``, has drive strength 1, and the tree builder puts the roots
@@ -398,7 +401,8 @@ ran after the moves and delayed four SRAMs behind their read registers by up
 to 84 ps. The balance counts register clock pins only, and its goal of
 0.35 ns leaves room for the growth of the spread from the tree estimate to
 the extracted wires, which was 0.18 ns in run 17 with the SRAMs' lead
-included.
+included. A leaf net can also drive the buffer of a lower leaf, so each chain
+is shortened by the chains of the leaf nets above it (run 18).
 
 A buffer of its own for every register whose clock slew exceeds 120 ps at the
 slow corner was tried in the tree step on the estimate of the placed wires.
