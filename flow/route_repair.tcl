@@ -6,8 +6,6 @@
 # the router routes only the nets that the repair changed. The routed
 # repair of the finishing step (eco.tcl) ran in a new session, where the
 # router took every net again and needed a whole route of about 45 minutes.
-set spef $::env(RESULTS_DIR)/5_2_repair.spef
-
 proc repair_slack {label} {
     set setup [sta::worst_slack_scene [sta::find_scene slow] max]
     set hold  [sta::worst_slack_scene [sta::find_scene fast] min]
@@ -17,15 +15,25 @@ proc repair_slack {label} {
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
-if {![info exists ::env(RCX_RULES)]} {
-    utl::error FLW 902 "RCX_RULES is not set in the routing step."
+# The wires are extracted with the kit's rules that sign-off reads, not with
+# the platform's RCX_RULES, with which the flow read setup +0.014 ns on
+# run 17 where sign-off read -0.483 ns. The kit's rules are nominal only, and sign-off takes the
+# capacitance times 1.12 at the slow corner and times 0.88 at the fast one,
+# so the extracted wires are scaled the same way for each corner.
+set rcx_rules [file join $::env(PLATFORM_DIR) IHP_rcx_patterns.rules]
+if {![file exists $rcx_rules]} {
+    utl::error FLW 902 "Extraction rules $rcx_rules not found."
 }
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+extract_parasitics -ext_model_file $rcx_rules
+
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(RESULTS_DIR)/5_2_repair_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $::env(RESULTS_DIR)/5_2_repair_fast.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_repair_$corner.spef
 }
 repair_slack "routed"
 

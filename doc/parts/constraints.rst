@@ -198,6 +198,13 @@ which builds with the functional constraints, never repairs their hold between
 the two clock trees. Their hold check is therefore removed in ``shift``, and
 their setup check stays.
 
+With ``test_mode`` at 1 the reset pins bypass the synchronizers and reach the
+flops' clear pins directly, so in ``shift`` they are timed as inputs of their
+port clocks, recovery and removal included. ``uc_rst_n`` is timed on
+``uc_clk`` and also reaches ``clk`` flops, whose tree is about 2 ns longer.
+No exception covers this path. The flow delays it until the removal check is
+met (section 7.10).
+
 No clock groups and no false path over a whole clock are used. No exception
 lies inside one clock.
 

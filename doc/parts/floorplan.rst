@@ -429,16 +429,16 @@ bound of one core period.
 delay and skew of each clock, and the lead of each SRAM clock after the tree
 and after global routing. Insertion delay is the latest arrival at a
 register or SRAM clock pin, and skew is the spread of those arrivals. The
-figures of run 17 at global route are given below. The figures of the routed
-block are given in the README and in the record of run 17.
+figures of run 19 at global route are given below. The figures of the routed
+block are given in the README and in the record of run 19.
 
 ==========  ======  =====  ==============  =========
 Clock       Corner  Sinks  Insertion (ns)  Skew (ns)
 ==========  ======  =====  ==============  =========
-``clk``     slow    7184   3.033           0.577
-``clk``     fast    7184   1.250           0.271
-``uc_clk``  slow    57     1.027           0.061
-``uc_clk``  fast    57     0.414           0.031
+``clk``     slow    7184   3.022           0.509
+``clk``     fast    7184   1.263           0.245
+``uc_clk``  slow    57     1.050           0.062
+``uc_clk``  fast    57     0.426           0.031
 ==========  ======  =====  ==============  =========
 
 The latest registers sit behind two clock gates, a unit gate of the RTL and a
@@ -509,6 +509,13 @@ filled block in a new session and routes every signal net again, because a
 detailed route in a new session over the wires that it reads back gave
 540,423 shorts in its first pass. It ran once in full (run 17), took about
 100 minutes and stopped at its last placement check, so no database from it
-has been signed off. ``flow/route_repair.tcl`` makes the same repair inside
-the detailed-routing session, after the antenna rounds, so that the router
-takes only the nets that the repair changed. It is not part of the flow yet.
+has been signed off.
+
+``flow/route_repair.tcl`` makes the same repair inside the detailed-routing
+session, after the antenna rounds, so that the router takes only the nets
+that the repair changed (run 20). It extracts the wires with the kit's rules
+that sign-off reads, scales their capacitance by 1.12 for the slow corner and
+by 0.88 for the fast corner as sign-off does, repairs slew, capacitance,
+setup and hold with margins of 10% and 0.05 ns, legalizes the new cells and
+routes the changed nets with up to two antenna rounds. It is not part of the
+flow yet.
