@@ -9,9 +9,9 @@ Aoede-MOD integration notes
 1 Hand-off views
 ================
 
-The block is delivered as a hard macro. The views below are built by
-``make handoff`` into ``build/handoff`` after ``make signoff`` and are not
-committed.
+The block is delivered as a hard macro. The views below are written into
+``build/handoff`` by ``make handoff``, which ``make signoff`` runs last, and
+are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,8 @@ committed.
    * - Netlist
      - Final Verilog netlist with scan
    * - SPEF
-     - Parasitics extracted by the flow with the kit's nominal rules
+     - Parasitics extracted by the flow with the platform's rules at nominal
+       values
    * - SDC
      - The block's constraints in modes ``func`` and ``shift``
 
