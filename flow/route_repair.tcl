@@ -32,6 +32,9 @@ adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(RESULTS_DIR)/5_2_repair_slow.spef
 adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
 write_spef $::env(RESULTS_DIR)/5_2_repair_fast.spef
+# The global route stays the estimate for the nets that the repair changes,
+# which otherwise got no wire at all (EST-0027, run 20)
+estimate_parasitics -global_routing
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_2_repair_$corner.spef
 }
