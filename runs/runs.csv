@@ -16,3 +16,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 16-clean-rebuild,f507004,5_1_grt (stopped in detailed route),0.079,0.000,0.032,0,not run,not measured
 17-clean-signoff,921cc95 to 42d5f9f,6_final sign-off,-0.483,-1.225,-1.154,0,0,3339422
 18-tree-trials,1140019 and 0bd16b4,4_cts (tree step only),-0.008,-0.008,0.097,not run,not run,not measured
+19-clean-signoff,b909353,6_final without GDS (machine shut down),0.322,0.000,0.132,0,0,3428807
+20-route-repair-trial,1140019,5_route repair on run 17 and sign-off groups,-0.348,not read,-0.202,0,0,not measured
