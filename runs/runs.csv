@@ -18,3 +18,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 18-tree-trials,1140019 and 0bd16b4,4_cts (tree step only),-0.008,-0.008,0.097,not run,not run,not measured
 19-clean-signoff,b909353,6_final without GDS (machine shut down),0.322,0.000,0.132,0,0,3428807
 20-route-repair-trial,1140019,5_route repair on run 17 and sign-off groups,-0.348,not read,-0.202,0,0,not measured
+21-clean-signoff,9750af5,6_final sign-off,-0.519,-0.594,-0.051,0,0,3429357
