@@ -7,12 +7,12 @@ upconverter. The block is hardened flat in IHP SG13G2 with ten SRAM macros.
 The core clock `clk` runs at 103 MHz and samples leave on the upconverter
 clock `uc_clk` at 32.768 MHz, one every four cycles.
 
-![Routed layout of run 17](runs/pictures/route.png)
+![Routed layout of run 21](runs/pictures/route.png)
 
-The design is **not signed off**. The block has been rebuilt from a clean
-checkout to GDS and judged by a whole `signoff` run in modes `func` and
-`shift` (run 17); the verdict and the open items are listed below and in
-`signoff/pending`.
+The design is **not signed off**. The block has been rebuilt by `make
+signoff` from a clean checkout to GDS and judged by a whole `signoff` run in
+modes `func` and `shift` (run 21, commit 9750af5): SIGNOFF OPEN. The failing
+items and the open work are listed below and in `signoff/pending`.
 
 The RTL is frozen at commit f507004. The outline was computed from 56%
 utilization before padding with the measured cell and macro area and stays
@@ -22,53 +22,59 @@ A later RTL change needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`) and the commit
-of that run. Run 17 is the clean rebuild from synthesis
-to GDS, restarted once after the tree step; its finishing step, sign-off and
-own checks ran at commit 42d5f9f (`runs/17-clean-signoff.rst`).
+of that run. Run 21 is one `make signoff` in a fresh clone of commit 9750af5:
+synthesis to GDS, the whole sign-off with `--record`, the own checks and the
+hand-off views, with nothing restarted (`runs/21-clean-signoff.rst`).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Clean rebuild to GDS | from a clean checkout | synthesis to GDS, 0 router violations, 0 antenna violations | 17 | 921cc95 to 42d5f9f |
-| Whole sign-off, modes `func` and `shift` | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; slack (10 items), electrical (15) and clocks (2) open, every one in `signoff/pending` | 17 | 42d5f9f |
-| Setup, `func`, slow corner (1.08 V, 125 C) | slack >= 0 at 103 MHz | -0.483 ns, 4 endpoints | 17 | 42d5f9f |
-| Hold, `func`, fast corner | slack >= 0 | -0.063 ns, 16 endpoints | 17 | 42d5f9f |
-| Removal, `shift`, slow corner | slack >= 0 | -1.154 ns, 22 endpoints (`uc_rst_n` bypass) | 17 | 42d5f9f |
-| Composite throughput, core | <= 12 clk cycles per sample | 12 | 17 | 42d5f9f |
-| Composite throughput, upconverter | <= 4 uc_clk cycles per sample | 4, no underflow | 17 | 42d5f9f |
-| Logic cells | about 32,000 planned, 64,000 limit | 63,843 at four MAC lanes | 17 | 42d5f9f |
-| Utilization before padding | 56% | 56.01% | 17 | 921cc95 |
-| Outline | 3:2, frozen at RTL freeze | core 2903.04 x 1935.36 um, die 2923.20 x 1958.04 um (5.724 mm2) | 17 | 921cc95 |
-| Reserved Metal5 tracks | one in four, nothing on them | 1,165 of 1,165 blockages, 0 shapes on a track | 17 | 42d5f9f |
-| Clock tree, `clk`, slow | insertion <= 3.0 ns, skew <= 0.6 ns | 3.113 ns and 0.625 ns (extracted) | 17 | 42d5f9f |
-| Clock tree, `clk`, fast | insertion <= 3.0 ns, skew <= 0.6 ns | 1.436 ns and 0.268 ns | 17 | 42d5f9f |
-| Clock tree, `uc_clk` | insertion <= 3.0 ns, skew <= 0.6 ns | 1.030 ns and 0.051 ns at slow | 17 | 42d5f9f |
-| SRAM clock lead | no later than the read registers | 4 of 10 SRAMs late by up to 84 ps | 17 | 42d5f9f |
-| Scan | eight chains, shift on the final netlist | 8 chains of 901 to 903 flops, shift passes | 17 | 42d5f9f |
-| Yield rules | zero exceptions | trunk rule and width 0, trunk layers 333, padding 4, reserved tracks 0 | 17 | 42d5f9f |
-| Static IR drop | <= 3% per rail | 0.133% (1.6 mV) at the chip grid's feed points | 17 | 42d5f9f |
-| Power, `func` workload | | 31.96 mW, 13.6 mW of it in the clock tree | 17 | 42d5f9f |
-| DRC, LVS | clean | 0 DRC markers (extra rules left out), LVS matches | 17 | 42d5f9f |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 90% | 17 | 42d5f9f |
-| Coverage | 90% of lines and branches | 99.9% and 99.9%, with written exclusions | 17 | 42d5f9f |
-| Landing checks | `.ci/run` passes | 7 of 7 steps in a fresh clone with an empty HOME | CI | da5bb03 |
+| Clean rebuild to GDS | from a clean checkout | synthesis to GDS in 3 h 39 min with sign-off, 0 router violations, 0 antenna violations | 21 | 9750af5 |
+| Whole sign-off, modes `func` and `shift` | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack (5 items), electrical (7) and clocks (2) open, every one in `signoff/pending` | 21 | 9750af5 |
+| Setup, `func`, slow corner (1.08 V, 125 C) | slack >= 0 at 103 MHz | -0.519 ns, 2 endpoints | 21 | 9750af5 |
+| Setup, `func`, typical and fast corners | slack >= 0 | +2.630 ns and +3.656 ns | 21 | 9750af5 |
+| Setup, `shift`, every corner | slack >= 0 | +15.807 ns or more | 21 | 9750af5 |
+| Hold, both modes, slow / typical / fast | slack >= 0 | +0.032 / -0.018 / -0.051 ns (`scan_in[6]` port net) | 21 | 9750af5 |
+| Removal and recovery, both modes | slack >= 0 | pass; removal in `shift` +0.863 ns at the slow corner | 21 | 9750af5 |
+| Composite throughput, core | <= 12 clk cycles per sample | 12 | 21 | 9750af5 |
+| Composite throughput, upconverter | <= 4 uc_clk cycles per sample | 4, no underflow | 21 | 9750af5 |
+| Logic cells | about 32,000 planned, 64,000 limit | 63,843 at four MAC lanes | 21 | 9750af5 |
+| Utilization before padding | 56% | 56.01% | 21 | 9750af5 |
+| Outline | 3:2, frozen at RTL freeze | core 2903.04 x 1935.36 um, die 2923.20 x 1958.04 um (5.724 mm2) | 21 | 9750af5 |
+| Global route | no overflow | 0 overflow, Metal2 41%, Metal3 39%, Metal4 16%, Metal5 12% of capacity | 21 | 9750af5 |
+| Reserved Metal5 tracks | one in four, nothing on them | 1,165 of 1,165 blockages, 0 shapes on a track | 21 | 9750af5 |
+| Clock tree, `clk`, slow | insertion <= 3.0 ns, skew <= 0.6 ns | 3.097 ns and 0.550 ns (own check, flow extraction); sign-off mean arrival 2.699 ns, skew 0.472 ns | 21 | 9750af5 |
+| Clock tree, `clk`, fast | insertion <= 3.0 ns, skew <= 0.6 ns | 1.448 ns and 0.250 ns | 21 | 9750af5 |
+| Clock tree, `uc_clk` | insertion <= 3.0 ns, skew <= 0.6 ns | 1.047 ns and 0.057 ns at slow | 21 | 9750af5 |
+| Clock fanout | <= 8 | pass | 21 | 9750af5 |
+| SRAM clock lead | no later than the read registers | 9 of 10 SRAMs lead at both corners; `u_window` 0.023 ns late at fast | 21 | 9750af5 |
+| Scan | eight chains, shift on the final netlist | 8 chains of 901 to 903 flops, shift passes | 21 | 9750af5 |
+| Yield rules | zero exceptions | trunk rule and width 0, trunk layers 447, padding 6, reserved tracks 0 | 21 | 9750af5 |
+| Static IR drop | <= 3% per rail | 0.135% (1.62 mV) at the chip grid's feed points | 21 | 9750af5 |
+| Power, `func` workload | | 32.78 mW, 13.94 mW of it in the clock tree | 21 | 9750af5 |
+| DRC, LVS | clean | 0 DRC markers (extra rules left out), LVS matches | 21 | 9750af5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 90% | 21 | 9750af5 |
+| Coverage | 90% of lines and branches | 99.9% and 99.9%, with written exclusions | 21 | 9750af5 |
+| Landing checks | `.ci/run` passes | 7 of 7 steps in a fresh clone with an empty HOME | CI | 9750af5 |
 
 ## Status
 
-The sign-off verdict of run 17 is given above, with every failing item in
-`signoff/pending`. Run 17 was finished without the repair on extracted
-wires (`flow/eco.tcl`), whose only full run stopped at its last placement
-check; its misses of slack, slew, capacitance, fanout and clock slew are the
-ones that the repair addresses. The committed flow runs the repair, which has
-not yet finished a run end to end.
+The sign-off verdict of run 21 is given above, with every failing item in
+`signoff/pending`. The flow repairs timing, slew and capacitance on the
+global route's estimates, with margins of 0.4 ns for setup and 0.2 ns for
+hold; the few paths that still miss do so on the sign-off parasitics only.
+No repair on routed parasitics is part of `make signoff`.
 
 Open, each listed in `signoff/pending`:
 
-- Timing on the extracted wires: setup, hold, and removal of the `uc_rst_n`
-  bypass in mode `shift`, which `repair_timing` does not treat.
-- Slew, capacitance and clock fanout on long nets, SRAM outputs and 12 clock
-  subtree roots; clock-pin slew at the typical corner.
-- The `clk` tree misses 3.0 ns and 0.6 ns at the slow corner by 0.11 and
-  0.03 ns, and four SRAMs are clocked after their read registers.
+- Setup -0.519 ns on two long nets into the operands of MAC lane 3, hold
+  -0.051 ns on the unbuffered `scan_in[6]` port net and on one SRAM
+  write-data pin.
+- Slew and capacitance on the same long net, one 335 fF net and one SRAM
+  output; seven `scan_out` ports driven from their chain's last flop with
+  no buffer; clock-pin slew of 156 ps at the typical corner on 5 pins.
+- The `clk` tree reads 3.097 ns of insertion at the slow corner in the own
+  check (limit 3.0), and the SRAM `u_window` is clocked 0.023 ns after its
+  read registers at the fast corner.
 - Clock trunk segments off Metal4 and Metal5, and antenna diodes against
   padded cells (rule check).
 - The global router sees 68.7% of Metal5 free instead of three tracks in
@@ -81,7 +87,7 @@ Open, each listed in `signoff/pending`:
   standard's.
 
 The project's own checks are run by `make own-checks` (section 9 of the
-specification). In run 17 the four-state run, the scan shift, the
+specification). In run 21 the four-state run, the scan shift, the
 utilization check and their planted faults passed; the clock check and the
 rule check failed on the figures above, and their planted faults were
 caught.
@@ -117,9 +123,11 @@ database and the floorplan check.
 | `make place` | Global and detailed placement with timing repair |
 | `make cts`, `grt`, `route`, `finish` | Each stage from the saved database of the stage before it |
 | `make layout` | Placement to GDS |
-| `make signoff` | Rebuilds the layout from the sources, runs the whole sign-off in both modes with `--record`, then the own checks |
-| `make own-checks` | Four-state run, scan shift on the final database, clock insertion and skew, utilization before padding |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
+| `make signoff` | Rebuilds the layout from the sources, runs the whole sign-off in both modes with `--record`, then the own checks and the hand-off views |
+| `make signoff-run` | The whole sign-off alone, on the layout in `build/` |
+| `make own-checks` | Four-state run, scan shift on the final database, clock insertion and skew, utilization before padding, yield rules |
+| `make handoff` | GDS, LEF, Liberty per corner (one corner a session), netlist, SPEF and SDC in `build/handoff` |
+| `make eco` | The finishing step again with the repair on extracted wires (`flow/eco.tcl`); not part of `make signoff`, and no run of it has yet ended |
 | `make ci` | The landing checks |
 
 Build output goes to `build/`, which is never committed.
