@@ -429,8 +429,9 @@ bound of one core period.
 delay and skew of each clock, and the lead of each SRAM clock after the tree
 and after global routing. Insertion delay is the latest arrival at a
 register or SRAM clock pin, and skew is the spread of those arrivals. The
-figures of run 19 at global route are given below. The figures of the routed
-block are given in the README and in the record of run 19.
+figures of run 19 at global route, which run 21 repeated, are given below.
+The figures of the routed block are given in the README and in the record of
+run 21.
 
 ==========  ======  =====  ==============  =========
 Clock       Corner  Sinks  Insertion (ns)  Skew (ns)

@@ -179,12 +179,15 @@ reserved track and a cell moved against a clock gate, and must fail
 ------------
 
 The results of the own checks are given in the table below. They come from
-run 09, on the RTL of commit 8598f08, the synthesized netlist of run 05 and
-the chains of run 06 on the clock tree of runs 07 and 08.
+run 21, the ``make signoff`` of commit 9750af5 in a fresh clone, on the
+final database (``6_final.odb``) and its extraction by the flow, except
+where the table names another input. The placed-database check is part of
+the landing checks (``make ci``), not of ``make signoff``; its row comes from
+the landing run of the same commit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 24 30 46
 
    * - Check
      - Input
@@ -200,24 +203,43 @@ the chains of run 06 on the clock tree of runs 07 and 08.
      - Reset of ``u_egress.running`` removed in the RTL and at the flop
      - Caught in both, ``eg_valid`` unknown from 824 ns
    * - Scan shift
-     - ``4_cts.odb``, chains of 903, 903, 903, 902, 902, 902, 902 and 901
+     - ``6_final.odb``, chains of 903, 903, 903, 902, 902, 902, 902 and 901
        flops
-     - Pass, 8 of 8 chains
+     - Pass, 8 of 8 chains, 128 bits over 919 edges
    * - Scan shift, planted faults
-     - Chain 3 cut by a scan input tied low, chain 5 given one flop too
-       many
+     - Chain 3 cut at ``u_frame_timer.dab_tau[7]``, chain 5 given one flop
+       too many
      - Chains 3 and 5 fail, the others pass
-   * - Placed-database check, clean
-     - ``3_3_place_gp.odb`` with stitched chains
-     - Fail, ``check_power_grid`` (PSM-0069) on VDD and VSS, because cells
-       are not yet on rows after global placement
-   * - Placed-database check, clean
-     - ``3_place.odb`` with stitched chains and supplies connected
-     - Pass in both modes
-   * - Placed-database check, planted faults
-     - Same database
-     - Each of the three caught
+   * - Clock insertion and skew, slow corner
+     - ``6_final.odb`` and ``6_final.spef``
+     - Fail: ``clk`` 3.097 ns of insertion (limit 3.0 ns), 0.550 ns of skew;
+       ``uc_clk`` 1.047 and 0.057 ns; every SRAM ahead of its read
+       registers, ``u_window`` by only 0.019 ns
+   * - Clock insertion and skew, fast corner
+     - Same
+     - Fail: ``clk`` 1.448 and 0.250 ns, ``uc_clk`` 0.487 and 0.036 ns,
+       but ``u_window`` is clocked 0.023 ns after its read registers
+   * - Clock check, planted load
+     - Same, with a load added on a leaf net
+     - Caught, ``clk`` insertion 4.090 ns at the fast corner
+   * - Utilization before padding
+     - ``3_3_place_gp.odb``
+     - Pass, 56.01% (1.060 mm² of cells, 2.087 mm² of macros, 5.618 mm² of
+       core); the planted utilization, orientation and reserved-track
+       faults caught
+   * - Rules
+     - ``6_final.odb``
+     - Fail: trunk layers 447 segments, padding 6 diodes; trunk rule,
+       trunk routing, trunk width, reserved blockages and reserved tracks
+       0; the planted faults caught
+   * - Placed-database check
+     - ``3_place.odb`` of the landing run, both modes
+     - Pass in both modes; its planted faults (``make check-negative``)
+       were not run with it, and were last caught in run 09
 
-The placed-database check therefore reads the legalized database
-(``3_place.odb``). It was not run on a routed database, and the four-state
-run was not made on a netlist with a clock tree.
+The clock check reads the flow's extraction, with the platform's rules at
+nominal values, at each corner's Liberty; the sign-off reads the kit's rules
+scaled by 1.12 and 0.88. Its figures therefore differ from the sign-off's
+clock figures (a mean ``clk`` arrival of 2.699 ns and 0.472 ns of skew at
+the slow corner in run 21). The four-state run was not made on a netlist
+with a clock tree.
