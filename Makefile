@@ -28,7 +28,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_VARIANT=$(FLOW_VARIANT) SDC_FILE=$(SDC_FILE) \
        MAC_LANES=$(MAC_LANES) NUM_CORES=8
 
-.PHONY: model bench synth floorplan place congestion cts grt route finish eco clean ci
+.PHONY: model bench synth floorplan place congestion cts grt route finish eco signoff-eco clean ci
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LEF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -123,6 +123,16 @@ finish:
 eco:
 	$(ORFS) clean_finish
 	$(ORFS) finish POST_DENSITY_FILL_TCL=$(CURDIR)/flow/eco.tcl
+	$(call picture,6_final)
+
+# Repair of the routed block on the parasitics of the last whole sign-off
+# run (flow/signoff_eco.tcl), which routes only the nets that it touches;
+# the report and GDS steps then make 6_final again. Not part of make signoff.
+SIGNOFF_SPEF_DIR := $(CURDIR)/build/signoff/aoede_mod/parasitics
+signoff-eco:
+	$(ORFS) ECO_SPEF_DIR=$(SIGNOFF_SPEF_DIR) RUN_SCRIPT=$(CURDIR)/flow/signoff_eco.tcl \
+	    RUN_LOG_NAME_STEM=6_eco run
+	$(ORFS) do-6_final.sdc do-6_report do-gds
 	$(call picture,6_final)
 
 # Trial global route of the placement, for the congestion map

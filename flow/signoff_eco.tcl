@@ -1,0 +1,103 @@
+# ============================================================================
+# signoff_eco.tcl : repair of the routed block on the sign-off parasitics
+# ============================================================================
+
+# Run on 6_final.odb after a sign-off run, with the parasitics that the
+# sign-off extracted for each corner (ECO_SPEF_DIR). Only the nets that the
+# repair changes lose their wires; the router then takes those alone. The
+# result is written as 6_1_fill.odb, from which the flow's report and GDS
+# steps make the final database and GDS again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+set block [ord::get_db_block]
+set spef_dir $::env(ECO_SPEF_DIR)
+
+proc eco_slack {label} {
+    set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+    set hold  [sta::worst_slack_scene [sta::find_scene fast] min]
+    utl::info FLW 971 [format "%-12s setup slow %+.3f ns, hold fast %+.3f ns" $label [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+}
+
+# Connections, place and master of every signal net, to find the nets that
+# the repair and the legalization touch
+proc net_signatures {block} {
+    set signatures [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+set_propagated_clock [all_clocks]
+foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+    set path [file join $spef_dir $file]
+    if {![file exists $path]} {
+        utl::error FLW 972 "Sign-off parasitics $path not found."
+    }
+    read_spef -corner $corner $path
+}
+eco_slack "sign-off"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+remove_fillers
+set before [net_signatures $block]
+
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_DIR)/global_route_setup.tcl
+global_route -start_incremental
+
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+eco_slack "repaired"
+
+source $::env(FLOW_DIR)/padding.tcl
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+    utl::warn FLW 973 "Placement check after the repair: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Wires of the touched nets
+# ----------------------------------------------------------------------------
+set after [net_signatures $block]
+set touched 0
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+}
+utl::info FLW 974 "Wires removed on $touched touched nets."
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_signoff_eco.rpt
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+if {[catch {check_placement -verbose} message]} {
+    utl::warn FLW 973 "Placement check after the fill: $message"
+}
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
