@@ -53,6 +53,10 @@ eco_slack "sign-off"
 # ----------------------------------------------------------------------------
 remove_fillers
 set before [net_signatures $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR)/global_route_setup.tcl
@@ -63,8 +67,24 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 eco_slack "repaired"
 
+# Only new and resized cells may move in the legalization. In run 22 every
+# cell could move, and 51 clock nets whose buffers moved lost their wires
+# and were not routed again. The cells that the repair left as they were are
+# locked around the legalization and set back to placed after it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 source $::env(FLOW_DIR)/padding.tcl
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 if {[catch {check_placement -verbose} message]} {
     utl::warn FLW 973 "Placement check after the repair: $message"
 }
@@ -93,6 +113,10 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+# A net left without wires stops the step (51 clock nets in run 22)
+if {![design_is_routed]} {
+    utl::error FLW 975 "Nets are left unrouted after the repair."
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

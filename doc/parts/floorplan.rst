@@ -512,6 +512,21 @@ detailed route in a new session over the wires that it reads back gave
 100 minutes and stopped at its last placement check, so no database from it
 has been signed off.
 
+``flow/signoff_eco.tcl`` (``make signoff-eco``) repairs the finished block
+on the parasitics of the last whole sign-off run, read for the slow and the
+fast corner, so that the repair sees the slack that sign-off reports. It
+removes the fill, repairs slew, capacitance, setup and hold with margins of
+5%, 0.05 ns and 0.03 ns, legalizes, and removes the wires of only those nets
+whose pins, cells or cell positions changed. The router then took 391
+violations into its first pass, not the 540,423 of a route over every wire
+read back, and cleared them in three passes (run 22). Two antenna rounds
+and the fill follow, and the flow's report and GDS steps make ``6_final``
+again. In run 22 the legalization moved clock buffers beside the new cells,
+and 51 clock nets whose wires were removed for that were not routed again.
+The script now locks every cell that the repair did not add or resize
+around the legalization, and stops when any net is left unrouted. It is not
+part of ``make signoff``.
+
 ``flow/route_repair.tcl`` makes the same repair inside the detailed-routing
 session, after the antenna rounds, so that the router takes only the nets
 that the repair changed (run 20). It extracts the wires with the kit's rules

@@ -62,7 +62,10 @@ The sign-off verdict of run 21 is given above, with every failing item in
 `signoff/pending`. The flow repairs timing, slew and capacitance on the
 global route's estimates, with margins of 0.4 ns for setup and 0.2 ns for
 hold; the few paths that still miss do so on the sign-off parasitics only.
-No repair on routed parasitics is part of `make signoff`.
+No repair on routed parasitics is part of `make signoff`. A repair on the
+sign-off parasitics of run 21 (`make signoff-eco`, run 22) took setup to
+-0.220 ns but left 51 clock nets open; the script now locks the cells that
+it does not change, and that version has not yet been signed off.
 
 Open, each listed in `signoff/pending`:
 
@@ -127,6 +130,7 @@ database and the floorplan check.
 | `make signoff-run` | The whole sign-off alone, on the layout in `build/` |
 | `make own-checks` | Four-state run, scan shift on the final database, clock insertion and skew, utilization before padding, yield rules |
 | `make handoff` | GDS, LEF, Liberty per corner (one corner a session), netlist, SPEF and SDC in `build/handoff` |
+| `make signoff-eco` | Repair of the finished block on the parasitics of the last whole sign-off run, routing only the nets that it touches, then the report and GDS steps; not part of `make signoff` |
 | `make eco` | The finishing step again with the repair on extracted wires (`flow/eco.tcl`); not part of `make signoff`, and no run of it has yet ended |
 | `make ci` | The landing checks |
 
