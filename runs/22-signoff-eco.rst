@@ -36,6 +36,16 @@ steps 9.
 Sign-off of the result
 ----------------------
 
+``signoff run signoff/aoede_mod.toml -j 7``, without ``--record``, gave::
+
+    SIGNOFF FAIL aoede_mod (not signed off): 21 passed; failed: routing, drc,
+    lvs, parasitics, record; open: slack, clocks, electrical
+
+The check ``record`` compared the figures with the recorded ones of run 17,
+which the folder of the trial held, and failed on the changed slack, area
+and power. The other failures come from the open clock nets described
+below.
+
 =====================================  ================  ================
 Item                                   Run 21            Run 22
 =====================================  ================  ================
@@ -50,6 +60,8 @@ Parasitics                             pass              fail, 51 nets
 Routing: opens                         0                 51 nets
 Routing: rules                         0                 2 spacing, 89
                                                          minimum area
+LVS                                    match             51 opens
+DRC (kit's deck)                       0 markers         2 markers, M4.b
 =====================================  ================  ================
 
 The check ``parasitics`` failed: 51 loaded nets had no or partial
