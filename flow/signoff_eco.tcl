@@ -67,10 +67,11 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 eco_slack "repaired"
 
-# Only new and resized cells may move in the legalization. In run 22 every
-# cell could move, and 51 clock nets whose buffers moved lost their wires
-# and were not routed again. The cells that the repair left as they were are
-# locked around the legalization and set back to placed after it.
+# Only new and resized cells may move in the legalization, so that fewer
+# nets lose their wires (35 in run 23, 83 in run 22). The cells that the
+# repair left as they were are locked around the legalization and set back
+# to placed after it. Runs 22 and 23 both left the same 51 clock nets open
+# after the new route, with and without the lock; that cause is not found.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -113,7 +114,8 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-# A net left without wires stops the step (51 clock nets in run 22)
+# A net left without wires stops the step. The check passed in run 23,
+# where 51 clock nets were open in pieces, so it does not catch those.
 if {![design_is_routed]} {
     utl::error FLW 975 "Nets are left unrouted after the repair."
 }

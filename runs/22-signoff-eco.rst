@@ -66,9 +66,10 @@ DRC (kit's deck)                       0 markers         2 markers, M4.b
 
 The check ``parasitics`` failed: 51 loaded nets had no or partial
 parasitics, all of them clock nets (``clknet_*``, ``delaynet_*``,
-``clkfanout_net_8``). The legalization had moved clock buffers next to the
-new cells, the script removed the wires of their nets as touched, and the
-incremental global route and the detailed router did not route them again.
+``clkfanout_net_8``). The legalization had moved cells, and this run took
+that for the cause; run 23, with every unchanged cell locked, left the same
+51 nets open, so it is not.
+
 The sign-off's routing check found the same 51 nets open, with pieces of
 their Metal4 and Metal5 wires left below the minimum area and two spacing
 faults beside them. The router's clean count did not show it, and the
@@ -87,5 +88,5 @@ Change after the run
 --------------------
 
 ``flow/signoff_eco.tcl`` now locks every cell that the repair did not add or
-resize around the legalization, as the open nets came from cells that moved
-there, and stops when any net is left unrouted.
+resize around the legalization and stops when a net has no wire at all.
+Run 23 ran that version.

@@ -521,10 +521,10 @@ whose pins, cells or cell positions changed. The router then took 391
 violations into its first pass, not the 540,423 of a route over every wire
 read back, and cleared them in three passes (run 22). Two antenna rounds
 and the fill follow, and the flow's report and GDS steps make ``6_final``
-again. In run 22 the legalization moved clock buffers beside the new cells,
-and 51 clock nets whose wires were removed for that were not routed again.
-The script now locks every cell that the repair did not add or resize
-around the legalization, and stops when any net is left unrouted. It is not
+again. The script locks every cell that the repair did not add or resize
+around the legalization (run 23) and stops when a net has no wires. Runs 22
+and 23 both left the same 51 clock nets open in pieces after the new route,
+with and without the lock, and the cause is not found, so the repair is not
 part of ``make signoff``.
 
 ``flow/route_repair.tcl`` makes the same repair inside the detailed-routing

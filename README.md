@@ -63,9 +63,9 @@ The sign-off verdict of run 21 is given above, with every failing item in
 global route's estimates, with margins of 0.4 ns for setup and 0.2 ns for
 hold; the few paths that still miss do so on the sign-off parasitics only.
 No repair on routed parasitics is part of `make signoff`. A repair on the
-sign-off parasitics of run 21 (`make signoff-eco`, run 22) took setup to
--0.220 ns but left 51 clock nets open; the script now locks the cells that
-it does not change, and that version has not yet been signed off.
+sign-off parasitics of run 21 (`make signoff-eco`, runs 22 and 23) took
+setup to -0.220 ns but left the same 51 clock nets open in pieces, with and
+without the unchanged cells locked; the cause is not found.
 
 Open, each listed in `signoff/pending`:
 
