@@ -54,7 +54,7 @@ hand-off views, with nothing restarted (`runs/21-clean-signoff.rst`).
 | DRC, LVS | clean | 0 DRC markers (extra rules left out), LVS matches | 21 | 9750af5 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90% and 90% | 21 | 9750af5 |
 | Coverage | 90% of lines and branches | 99.9% and 99.9%, with written exclusions | 21 | 9750af5 |
-| Landing checks | `.ci/run` passes | 7 of 7 steps in a fresh clone with an empty HOME | CI | 9750af5 |
+| Landing checks | `.ci/run` passes | 7 of 7 steps in a fresh clone with an empty HOME, at 9750af5 and at 2f85614 | CI | 2f85614 |
 
 ## Status
 
