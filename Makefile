@@ -113,10 +113,28 @@ grt:
 	grep -h "FLW-1016" $(WORK_HOME)/logs/ihp-sg13g2/aoede_mod/$(FLOW_VARIANT)/5_1_trunk.log
 	$(call picture,5_1_grt)
 
+# Each held route runs in a session of its own: the flow's route, then the
+# rounds of flow/route_rounds.tcl (nets of violations against held trunks
+# and antenna repairs routed again) until a round finds nothing to route.
+ROUTE_ROUNDS := 1 2 3 4
+define route_rounds
+	for round in $(ROUTE_ROUNDS); do \
+	    rm -f $(REPORTS_DIR)/$(5).status; \
+	    $(ORFS) ROUND_ODB=$(1) ROUND_SDC=$(2) ROUND_REPORT=$(3) ROUND_ANTENNAS=$(4) \
+	        ROUND_STATUS=$(REPORTS_DIR)/$(5).status RUN_SCRIPT=$(CURDIR)/flow/route_rounds.tcl \
+	        RUN_LOG_NAME_STEM=$(5)$$round run || exit 1; \
+	    test -f $(REPORTS_DIR)/$(5).status || { echo "route round $$round wrote no status"; exit 1; }; \
+	    echo "route round $$round: $$(cat $(REPORTS_DIR)/$(5).status)"; \
+	    if [ "$$(cat $(REPORTS_DIR)/$(5).status)" = clean ]; then exit 0; fi; \
+	done; \
+	echo "route rounds: not clean after rounds $(ROUTE_ROUNDS)"; exit 1
+endef
+
 route:
 	rm -f $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_3_fillcell.odb \
 	      $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.sdc
 	$(ORFS) $(RESULTS_DIR)/5_2_route.odb
+	$(call route_rounds,5_2_route.odb,5_1_grt.sdc,$(REPORTS_DIR)/5_route_drc.rpt,1,5_2_round)
 	scripts/check_joined.sh $(RESULTS_DIR)/5_2_route.odb build/checks/joined/route
 	$(ORFS) route
 	$(call picture,5_route)
@@ -141,6 +159,8 @@ SIGNOFF_SPEF_DIR := $(CURDIR)/build/signoff/aoede_mod/parasitics
 signoff-eco:
 	$(ORFS) ECO_SPEF_DIR=$(SIGNOFF_SPEF_DIR) RUN_SCRIPT=$(CURDIR)/flow/signoff_eco.tcl \
 	    RUN_LOG_NAME_STEM=6_eco run
+	$(call route_rounds,6_eco_route.odb,6_final.sdc,$(REPORTS_DIR)/6_eco_drc.rpt,1,6_eco_round)
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/signoff_eco_fill.tcl RUN_LOG_NAME_STEM=6_eco_fill run
 	scripts/check_joined.sh $(RESULTS_DIR)/6_1_fill.odb build/checks/joined/signoff_eco
 	$(ORFS) do-6_final.sdc do-6_report do-gds
 	$(call picture,6_final)
@@ -166,6 +186,8 @@ route-eco:
 	grep -q '^\*C_UNIT 0.88 PF$$' $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 	$(ORFS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) RUN_SCRIPT=$(CURDIR)/flow/signoff_eco.tcl \
 	    RUN_LOG_NAME_STEM=6_eco run
+	$(call route_rounds,6_eco_route.odb,6_final.sdc,$(REPORTS_DIR)/6_eco_drc.rpt,1,6_eco_round)
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/signoff_eco_fill.tcl RUN_LOG_NAME_STEM=6_eco_fill run
 	scripts/check_joined.sh $(RESULTS_DIR)/6_1_fill.odb build/checks/joined/route_eco
 	$(ORFS) do-6_final.sdc do-6_report do-gds
 	$(call picture,6_final)

@@ -125,13 +125,17 @@ export MAX_ROUTING_LAYER     = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_check.tcl
 # The clock trunks, routed in their own session after the global route,
-# are held through the detailed route and its antenna rounds
+# are held through the detailed route and through each of its rounds
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/route_hold.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_join.tcl
 
 # The stock antenna repair after global routing has no ratio margin. The
 # check hook repairs with one of 30%.
 export SKIP_ANTENNA_REPAIR   = 1
+# The antenna rounds after the detailed route run in sessions of their own
+# (flow/route_rounds.tcl, make route): the trunks can be held only once in
+# a router session.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Decap cells break the kit's M1.b rule, so only fill cells are placed.
 export FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -3,10 +3,12 @@
 # ============================================================================
 
 # The diode route of route_padding.tcl still runs with the trunks held, so
-# the trunks are joined only after it, and after one more route of the nets
-# that are left in violation against a held trunk. The joined database is
-# then checked outside the session (make route).
+# the trunks are joined only after it. The violations that the route leaves
+# against held trunks and the antenna rounds are routed in sessions of
+# their own (route_rounds.tcl), and the joined database is then checked
+# outside the session (make route).
 source $::env(FLOW_DIR)/route_padding.tcl
-set report [lindex $::all_args [expr {[lsearch -exact $::all_args -output_drc] + 1}]]
-trunk_route_violations $report {*}$::all_args
+if {[route_padding_diodes] > 0} {
+    detailed_route {*}$::all_args
+}
 trunk_join

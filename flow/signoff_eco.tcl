@@ -5,8 +5,12 @@
 # Run on 6_final.odb after a sign-off run, with the parasitics that the
 # sign-off extracted for each corner (ECO_SPEF_DIR). The nets that the
 # repair changes lose their wires, and the router takes those alone while
-# the clock trunks are held. The result is written as 6_1_fill.odb, from which the flow's
-# report and GDS steps make the final database and GDS again.
+# the clock trunks are held. The routed result is written as 6_eco_route.odb;
+# the rounds of route_rounds.tcl route what that route left (violations
+# against held trunks, antennas) in sessions of their own, and
+# signoff_eco_fill.tcl checks the route, fills and writes 6_1_fill.odb, from
+# which the flow's report and GDS steps make the final database and GDS
+# again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
@@ -170,43 +174,5 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
 trunk_hold
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-}
-trunk_route_violations $drc_report -output_drc $drc_report -droute_end_iter 64 -verbose 1
 trunk_join
-
-# ----------------------------------------------------------------------------
-# Route checks
-# ----------------------------------------------------------------------------
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
-
-if {![file exists $drc_report]} {
-    utl::error FLW 978 "Router report $drc_report not found."
-}
-set violations 0
-set stream [open $drc_report]
-foreach line [split [read $stream] "\n"] {
-    if {[string match "violation type:*" $line]} {
-        incr violations
-    }
-}
-close $stream
-
-# Runs 22 and 23 passed design_is_routed with 51 nets open in pieces, so
-# every net is traced from pin to pin instead.
-set opens [open_nets $block $::env(REPORTS_DIR)/6_eco_open_nets.rpt]
-
-utl::info FLW 977 "Route after the repair: $violations router violations, $antenna_nets antenna nets, $opens open nets."
-if {$violations > 0 || $antenna_nets > 0 || $opens > 0} {
-    utl::error FLW 975 "The route after the repair is not clean."
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-if {[catch {check_placement -verbose} message]} {
-    utl::warn FLW 973 "Placement check after the fill: $message"
-}
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_eco_route.odb

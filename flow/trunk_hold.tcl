@@ -369,17 +369,17 @@ proc trunk_detailed_route {args} {
 # ----------------------------------------------------------------------------
 # A held trunk is fixed, so the router cannot clear a short between it and a
 # neighbouring pin's net (run 39: a trunk's Metal2 step and a signal net
-# beside a clock gate, three shorts left after 64 iterations). The trunks
-# are joined, every net of a violation loses its wire, the trunks among them
-# are marked as left to the route, and the others are held again for one
-# more route. The caller joins them afterwards.
-proc trunk_route_violations {report args} {
-    set violations [trunk_report_violations $report]
-    if {$violations == 0} {
-        return 0
-    }
+# beside a clock gate, three shorts left after 64 iterations). On a joined
+# database, every net of a violation in the router report loses its wire,
+# and the trunks among them are marked as left to the next route. Holding
+# the trunks a second time in one session stopped the router (run 39,
+# DRT-0053), so that route runs in a session of its own
+# (route_rounds.tcl). Returns the number of nets whose wires were taken off.
+proc trunk_violation_nets {report} {
     set block [ord::get_db_block]
-    trunk_join
+    if {[llength [lsearch -all -inline -exact [lmap net [trunk_nets $block] {$net isSpecial}] 1]] > 0} {
+        utl::error FLW 1023 "trunk_violation_nets needs a joined database."
+    }
     set names {}
     foreach marker [trunk_report_markers $report [$block getDbUnitsPerMicron]] {
         foreach name [lindex $marker 0] {
@@ -388,6 +388,7 @@ proc trunk_route_violations {report args} {
             }
         }
     }
+    set cleared 0
     set trunks 0
     foreach name $names {
         set net [$block findNet $name]
@@ -396,6 +397,7 @@ proc trunk_route_violations {report args} {
         }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+            incr cleared
         }
         set rule [$net getNonDefaultRule]
         if {$rule ne "NULL" && [$rule getName] eq $::trunk_rule} {
@@ -405,9 +407,9 @@ proc trunk_route_violations {report args} {
             incr trunks
         }
     }
-    utl::warn FLW 1022 "$violations router violations against held trunks: [llength $names] nets routed\
-        again, $trunks of them trunks left unheld."
-    trunk_hold
-    detailed_route {*}$args
-    return $violations
+    if {[llength $names] > 0} {
+        utl::warn FLW 1022 "[trunk_report_violations $report] router violations: wires of $cleared of\
+            [llength $names] nets taken off, $trunks of them trunks left unheld."
+    }
+    return $cleared
 }

@@ -311,6 +311,7 @@ trunk_rescue $block $trunks $trunk_names $trunk_report
 # later. New diodes need pin windows of their own, so the obstructions are
 # made again after each repair. route_padding.tcl moves diodes out of the
 # padding of clock gates.
+source $::env(FLOW_DIR)/route_padding.tcl
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
     foreach obstruction $::trunk_temporary {
@@ -318,7 +319,12 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     }
     set ::trunk_temporary [trunk_blockages $block $trunks $::trunk_extra_windows]
     detailed_route {*}$::all_args
-    source $::env(FLOW_DIR)/route_padding.tcl
+    if {[route_padding_diodes] > 0} {
+        detailed_route {*}$::all_args
+        if {[check_antennas]} {
+            utl::warn FLW 931 "Antenna violations after the diodes were moved."
+        }
+    }
 }
 trunk_rescue $block $trunks $trunk_names $trunk_report
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_1_trunk_antennas.log]

@@ -1,0 +1,61 @@
+# ============================================================================
+# route_rounds.tcl : one more held route of a routed database
+# ============================================================================
+
+# A session of its own on a joined, routed database (ROUND_ODB in the
+# results folder, with ROUND_SDC). Holding the trunks a second time in one
+# router session stopped the router (run 39, DRT-0053), so the violations
+# that a held route leaves against held trunks and the antenna rounds are
+# each routed here, one held route a session, until a round finds nothing
+# to do:
+#   - every net of a violation in the last router report (ROUND_REPORT)
+#     loses its wire, and a trunk among them is left unheld;
+#   - with ROUND_ANTENNAS = 1, antenna violations are repaired and the new
+#     diodes moved out of the padding of clock gates and pin-dense cells;
+#   - the other trunks are held, the router routes what is open and writes
+#     a new report in ROUND_REPORT, and the trunks are joined again.
+# ROUND_STATUS receives "clean" when there was nothing to route, else
+# "routed" with the counts. make stops the rounds on "clean".
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ROUND_ODB) $::env(ROUND_SDC)
+
+source $::env(FLOW_DIR)/trunk_hold.tcl
+source $::env(FLOW_DIR)/route_padding.tcl
+
+set block  [ord::get_db_block]
+set report $::env(ROUND_REPORT)
+set status $::env(ROUND_STATUS)
+file delete -force $status
+
+set violations [trunk_report_violations $report]
+set cleared    [trunk_violation_nets $report]
+set antennas   [check_antennas]
+utl::info FLW 1030 "Round on $::env(ROUND_ODB): $violations router violations in the last report,\
+    $antennas antenna nets."
+
+if {$violations == 0 && $antennas == 0} {
+    set stream [open $status w]
+    puts $stream "clean"
+    close $stream
+    exit
+}
+
+set diodes 0
+if {$antennas > 0} {
+    if {!$::env(ROUND_ANTENNAS)} {
+        utl::error FLW 1031 "$antennas antenna nets, and this round may not repair them."
+    }
+    repair_antennas
+    route_padding_diodes
+    set diodes 1
+}
+
+file rename -force $report $report.previous
+trunk_hold
+detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+trunk_join
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ROUND_ODB)
+set stream [open $status w]
+puts $stream "routed $violations violations $antennas antennas, new report [trunk_report_violations $report]"
+close $stream
