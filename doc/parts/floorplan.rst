@@ -511,20 +511,46 @@ TopMetal1   vertical    300,141    196,170     6,049    3.1%
 
 ``flow/global_route_check.tcl`` stops the flow before detailed routing when
 the global route or any incremental route after repair leaves a gcell over
-capacity. It then repairs antennas with a ratio margin of 50%. The detailed
-router's detours still took 80 to 87 nets over the limit (runs 15 and 17),
-and the flow's antenna loop after detailed routing adds diodes and routes
-again until none is left. That loop places a diode beside the gate that it
-protects and ignores the padding, so 6 diodes stood within one site of a
-padded cell in run 21. ``flow/route_padding.tcl`` then finds those diodes,
-legalizes them alone with the padding honoured and every other cell locked,
-and routes again. Timing is repaired on the global route's
-parasitics by the flow, with the margins given below. After detailed
-routing, the gaps in the rows are filled with ``sg13g2_fill_1`` to
-``sg13g2_fill_8`` only, because the kit's decap cells break its rule M1.b.
-The platform's layer map streams every pin both as a drawn shape on datatype
-0 and as a pin shape on datatype 2, so the kit's deck needs no copy of the
-pins on another datatype.
+capacity. It then repairs antennas with a ratio margin of 50%.
+
+The clock trunks are routed before every other net, in a session of their
+own after the global route (``flow/trunk_stage.tcl``, part of ``make grt``),
+because the detailed router has no layer range per net and, routing all
+nets together, took trunk runs down to Metal3 at 1,028 places in release
+1.0. The trunk session keeps only the trunks' guides, cuts their pin guides
+to the gcells under their pins, and blocks Metal2 and Metal3 outside a
+window around each trunk pin and TopMetal1 whole, so the router can leave
+Metal4 and Metal5 only to reach a pin. Antenna repair follows in the same
+session. A trunk that still has a violation there is routed again once with
+the area of the violation opened by a row, and a trunk that fails again
+loses its wire and goes to the detailed route with its rule but without a
+hold. The obstructions are removed and the trunk wires written back into the
+global route's database.
+
+The detailed route then holds the trunks (``flow/trunk_hold.tcl``). Each
+trunk's wire is taken off its net and kept in the block, the net is made
+special with the same shapes as special wires, and every held Metal4 and
+Metal5 shape gets a routing obstruction that reaches out by the rule's extra
+spacing, since the router applies a net's wider spacing only to wires that
+it may move. The join puts the same wire back on its net, so width, rule and
+topology are unchanged. Holding the trunks a second time in one router
+session stopped the router with an internal error (run 39), so every held
+route runs in a session of its own. After the flow's detailed route, the
+rounds of ``flow/route_rounds.tcl`` each read the last router report, take
+the wires off every net of a violation (a trunk among them then routes
+without a hold), repair antennas and move new diodes out of the padding,
+hold the other trunks, route and join. The rounds stop when one finds
+nothing to route, and ``make route`` fails after four. A held trunk cannot
+move, so a short between it and a signal pin beside a clock gate stays
+through the whole route (run 39) and is cleared only by such a round.
+``scripts/check_joined.sh`` then traces every net of the joined database
+from pin to pin, runs the kit's metal and via rules on a stream of its wires
+and counts trunk spacing, and the fill reads the database only if it
+passes. After detailed routing, the gaps in the rows are filled with
+``sg13g2_fill_1`` to ``sg13g2_fill_8`` only, because the kit's decap cells
+break its rule M1.b. The platform's layer map streams every pin both as a
+drawn shape on datatype 0 and as a pin shape on datatype 2, so the kit's
+deck needs no copy of the pins on another datatype.
 
 The flow's estimate at global route missed what the extracted wires showed
 at sign-off. In run 17, setup of +0.08 ns and hold of +0.05 ns at global
@@ -542,34 +568,22 @@ Capacitance            none        40%
 Slew                   none        30%
 =====================  ==========  ===========
 
-A repair on the extracted wires of the routed block stays outside
-``make layout``. ``flow/eco.tcl`` (``make eco``) repairs the routed and
-filled block in a new session and routes every signal net again, because a
-detailed route in a new session over the wires that it reads back gave
-540,423 shorts in its first pass. It ran once in full (run 17), took about
-100 minutes and stopped at its last placement check, so no database from it
-has been signed off.
+The routed block is repaired once more on its own extraction
+(``flow/signoff_eco.tcl``, ``make route-eco``, the last step of
+``make layout``). The final extraction uses the sign-off's rules, and its
+capacitance is scaled by 1.12 for the slow corner and by 0.88 for the fast
+corner as sign-off scales it. The repair removes the fill, repairs slew,
+capacitance, setup and hold with margins of 5%, 0.05 ns and 0.03 ns, locks
+every cell that it did not add or resize around the legalization, and
+removes the wires of only those nets whose pins, cells or cell positions
+changed. It stops if it would change a trunk net. The changed nets are
+routed with the trunks held, the same rounds follow in sessions of their
+own, and ``flow/signoff_eco_fill.tcl`` checks the route (router violations,
+antennas and nets open in pieces), fills the rows and writes the database
+from which the flow's report and GDS steps make ``6_final`` again.
+``make signoff-eco`` runs the same repair on the parasitics of the last
+whole sign-off run.
 
-``flow/signoff_eco.tcl`` (``make signoff-eco``) repairs the finished block
-on the parasitics of the last whole sign-off run, read for the slow and the
-fast corner, so that the repair sees the slack that sign-off reports. It
-removes the fill, repairs slew, capacitance, setup and hold with margins of
-5%, 0.05 ns and 0.03 ns, legalizes, and removes the wires of only those nets
-whose pins, cells or cell positions changed. The router then took 391
-violations into its first pass, not the 540,423 of a route over every wire
-read back, and cleared them in three passes (run 22). Two antenna rounds
-and the fill follow, and the flow's report and GDS steps make ``6_final``
-again. The script locks every cell that the repair did not add or resize
-around the legalization (run 23) and stops when a net has no wires. Runs 22
-and 23 both left the same 51 clock nets open in pieces after the new route,
-with and without the lock, and the cause is not found, so the repair is not
-part of ``make signoff``.
-
-``flow/route_repair.tcl`` makes the same repair inside the detailed-routing
-session, after the antenna rounds, so that the router takes only the nets
-that the repair changed (run 20). It extracts the wires with the kit's rules
-that sign-off reads, scales their capacitance by 1.12 for the slow corner and
-by 0.88 for the fast corner as sign-off does, repairs slew, capacitance,
-setup and hold with margins of 10% and 0.05 ns, legalizes the new cells and
-routes the changed nets with up to two antenna rounds. It is not part of the
-flow yet.
+``flow/eco.tcl`` (``make eco``) is an older repair of the routed and filled
+block that routes every signal net again. It ran once in full (run 17) and
+is not part of ``make layout``.
