@@ -37,3 +37,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 37-trunks-held,uncommitted,detailed route of run 34's global route with the trunks routed first and held (trial),not read,not read,not read,0,0 router; 0 kit metal/via DRC; 0 open,not measured
 38-route-unheld-stopped,b72c3f1,5_2_route stopped in the diode route (release 1.0's routing on run 36's global route),not read,not read,not read,0,0 router after the main route,not measured
 39-trunks-held-flow,bad93d2,5_2_route failed (held-trunk flow on run 36's global route; trunk stage clean with 1 trunk left; router error DRT-0053 in the extra route after a second hold in one session),not read,not read,not read,0,12 router against held trunks before the extra route,not measured
+41-route-rounds-trial,2429324,5_2_route rounds only (trial on run 34's routed database with one planted violation; three rounds; joined check pass),not read,not read,not read,not run,0 router; 0 kit metal/via DRC; 0 open; 0 trunk spacing,not measured
