@@ -115,8 +115,9 @@ grt:
 
 # Each held route runs in a session of its own: the flow's route, then the
 # rounds of flow/route_rounds.tcl (nets of violations against held trunks
-# and antenna repairs routed again) until a round finds nothing to route.
-ROUTE_ROUNDS := 1 2 3 4
+# and antenna repairs, each in rounds of its own) until a round finds
+# nothing to route.
+ROUTE_ROUNDS := 1 2 3 4 5 6
 define route_rounds
 	for round in $(ROUTE_ROUNDS); do \
 	    rm -f $(REPORTS_DIR)/$(5).status; \

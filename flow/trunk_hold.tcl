@@ -413,3 +413,34 @@ proc trunk_violation_nets {report} {
     }
     return $cleared
 }
+
+# Trunks of a joined database that are open or have floating pieces lose
+# their wires and are left to the next route unheld (run 40: a trunk left
+# open by a round).
+proc trunk_open_nets {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach net [trunk_nets $block] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            set open 1
+        } else {
+            lassign [open_net_check $net] groups floating
+            set open [expr {$groups > 1 || $floating > 0}]
+        }
+        if {!$open} {
+            continue
+        }
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        if {[odb::dbIntProperty_find $net trunk_left] eq "NULL"} {
+            odb::dbIntProperty_create $net trunk_left 1
+        }
+        lappend names [$net getName]
+    }
+    if {[llength $names] > 0} {
+        utl::warn FLW 1024 "[llength $names] open trunk nets left unheld to this route: [lrange $names 0 9]"
+    }
+    return [llength $names]
+}
