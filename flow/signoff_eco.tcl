@@ -57,13 +57,20 @@ eco_slack "sign-off"
 # ----------------------------------------------------------------------------
 remove_fillers
 
-# The buffers and gates on the clock trunks keep their masters and places
-# through the repair, so that the held trunk wires still meet their pins
+# The buffers on the clock trunks keep their masters and places through
+# the repair, so that the held trunk wires still meet their pins. Clock
+# gates are left free: with their GATE pin dont_touch, the design repair
+# stopped on a slew violation of a gate's enable net (run 40, RSZ-3006).
+# The repair does not size cells of the clock network, and the check after
+# it stops the stage if a trunk net's pins changed.
 source $::env(FLOW_DIR)/trunk_hold.tcl
 set kept_tree {}
 foreach net [trunk_nets $block] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
+        if {[$inst findITerm GATE] ne "NULL"} {
+            continue
+        }
         if {![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend kept_tree $inst
