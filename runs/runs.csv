@@ -38,3 +38,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 38-route-unheld-stopped,b72c3f1,5_2_route stopped in the diode route (release 1.0's routing on run 36's global route),not read,not read,not read,0,0 router after the main route,not measured
 39-trunks-held-flow,bad93d2,5_2_route failed (held-trunk flow on run 36's global route; trunk stage clean with 1 trunk left; router error DRT-0053 in the extra route after a second hold in one session),not read,not read,not read,0,12 router against held trunks before the extra route,not measured
 41-route-rounds-trial,2429324,5_2_route rounds only (trial on run 34's routed database with one planted violation; three rounds; joined check pass),not read,not read,not read,not run,0 router; 0 kit metal/via DRC; 0 open; 0 trunk spacing,not measured
+42-eco1-layout-trial,2429324,ECO 1 layout stage on run 34's final database (trial; cone copy 1135 cells and 32 flops; sign-off subset fails slack antenna goals),-0.066,not read,+0.077,not run,0 router at sign-off; 1 antenna net,not measured
