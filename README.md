@@ -9,6 +9,8 @@ clock `uc_clk` at 32.768 MHz, one every four cycles.
 
 ![Routed layout of release 1.0 (the database of runs 30, 33 and 34)](runs/pictures/route.png)
 
+![Routed layout of run 40, the flow of release 1.1 (outline of the re-freeze, trunks routed first and held); not signed off](runs/pictures/route_run40.png)
+
 ![Clock tree of release 1.0 over the units, each logic cell in the unit of the registers that it feeds (run 34)](runs/pictures/clock_tree.png)
 
 Release 1.0 is commit 2378522, and the commits after it up to 6d4534c change
@@ -43,16 +45,26 @@ release is made as an ECO on the routed database (`eco/`).
 
 Release 1.1 is in preparation and not yet named: the outline above, clock
 trunks routed first and held while everything else routes (`make grt` and
-`make route`; run 37 on release 1.0's global route: trunk runs beyond pin
-access from 1,022 to 23), and a transition limit of 0.97 ns on every net.
-The route stage of this flow does not yet finish: in run 39 its last
-router call, made after the trunks were held a second time in one session,
-stopped with an internal router error, so release 1.1 has no routed
-database yet.
+`make route`), and a transition limit of 0.97 ns on every net. Run 40 took
+this flow from synthesis to sign-off for the first time
+(`runs/40-refreeze-signoff.rst`). Two faults of the flow were fixed on the
+way and the run went on from the stage that each fix changed, so it is not
+one clean `make signoff`. Trunk runs beyond pin access fell from 1,028 to
+32 in the compliance report and from 916 to 27 in the rule check, with no
+trunk spacing exception, and utilization is 55.91%. The sign-off command
+failed on one check: 37 pins on scan-enable nets reach 1.17 ns of slew at
+the slow corner against the 0.97 ns limit, and eight buffers drive 13 loads
+against the kit's 8. The routed repair reads no extracted wire in its
+design repair, so it did not see them. Every other check of the run
+passed; the figures are in the run record.
 ECO 1, the DRM+ frame structure of ES 201 980 for mode E, is specified,
 modelled, patched (`eco/eco1.patch`) and passes its bench, coverage and
-mutants through `signoff/aoede_mod_eco1.toml`. Its layout stage waits for
-release 1.1's database.
+mutants through `signoff/aoede_mod_eco1.toml`. Its layout stage
+(`make eco1-layout`) was tried on release 1.0's database (run 42): the
+equivalence, frozen, structure and routing checks passed, and setup
+(-0.066 ns), one antenna net and the count of rerouted nets (4,041 against
+2,050) failed. The ECO is made on release 1.1's database once 1.1 is
+named.
 
 ## Targets and results
 
