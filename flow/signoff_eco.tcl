@@ -93,13 +93,21 @@ global_route -start_incremental
 # estimated from the placement and the timing repair's changes from the
 # incremental global route; nets left alone keep the extracted values.
 #
+# Buffers over the fanout limit are copied first, and the drivers of nets
+# that break the slew limit on the extracted wires are sized up, both on
+# the extracted values (extracted_repair.tcl, run 43).
+#
 # The design repair runs only where the extracted wires break a slew or
 # capacitance limit. It counts antenna diodes as fanout, which sign-off
 # does not, and in run 29 it split two nets with nine diodes each into
 # buffers whose new nets broke the capacitance limit.
+source $::env(FLOW_DIR)/extracted_repair.tcl
+data_fanout $block
+
 set design_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 utl::info FLW 978 "Slew and capacitance violations on the extracted wires: $design_violations."
 if {$design_violations > 0} {
+    slew_upsize $block
     est::set_parasitics_src placement
     repair_design -slew_margin 5 -cap_margin 5
 }
