@@ -241,3 +241,7 @@ nets are built far below it (the tree's clock-pin slew is given in section
 the clock tree and after global routing (with a slew margin of 35%), and
 with the routed repair on the flow's own extraction scaled as sign-off
 scales it. The sign-off electrical check at every corner is the measure.
+In run 40, the first sign-off with the limit, 37 pins on scan-enable nets
+reached 1.173 ns at the slow corner, against 1,172 pins and 2.14 ns on
+release 1.0's database. The routed repair now sizes up the drivers of such
+nets on the extracted wires, and run 43 left none over the limit.

@@ -572,7 +572,12 @@ The routed block is repaired once more on its own extraction
 (``flow/signoff_eco.tcl``, ``make route-eco``, the last step of
 ``make layout``). The final extraction uses the sign-off's rules, and its
 capacitance is scaled by 1.12 for the slow corner and by 0.88 for the fast
-corner as sign-off scales it. The repair removes the fill, repairs slew,
+corner as sign-off scales it. The repair removes the fill and splits the
+loads of every buffered data net over the kit's fanout limit of 8 between
+copies of its buffer. The drivers of nets that break the slew limit on the
+extracted wires are sized up one step at a time, since the design repair
+estimates wires from the placement and found none of the 37 slew
+violations of run 40. It then repairs slew,
 capacitance, setup and hold with margins of 5%, 0.05 ns and 0.03 ns, locks
 every cell that it did not add or resize around the legalization, and
 removes the wires of only those nets whose pins, cells or cell positions

@@ -56,7 +56,12 @@ failed on one check: 37 pins on scan-enable nets reach 1.17 ns of slew at
 the slow corner against the 0.97 ns limit, and eight buffers drive 13 loads
 against the kit's 8. The routed repair reads no extracted wire in its
 design repair, so it did not see them. Every other check of the run
-passed; the figures are in the run record.
+passed; the figures are in the run record. The routed repair now copies
+buffers over the fanout limit and sizes up the drivers of slew violations
+on the extracted wires (`flow/extracted_repair.tcl`). Run 43 repaired run
+40's database so and passed the sign-off's parasitics, electrical, slack
+and clocks checks (setup +0.170 ns slow, hold +0.051 ns fast); the whole
+flow with this repair has not yet run from a clean checkout.
 ECO 1, the DRM+ frame structure of ES 201 980 for mode E, is specified,
 modelled, patched (`eco/eco1.patch`) and passes its bench, coverage and
 mutants through `signoff/aoede_mod_eco1.toml`. Its layout stage
