@@ -58,6 +58,13 @@ proc data_fanout {block {max_fanout 8}} {
             $clone setPlacementStatus PLACED
             lappend clones $clone
         }
+        set input_loads 0
+        foreach iterm [$input getITerms] {
+            incr input_loads [$iterm isInputSignal]
+        }
+        if {$input_loads > $max_fanout} {
+            utl::warn FLW 985 "Input net [$input getName] of copied buffer [$buffer getName] has $input_loads loads."
+        }
     }
     utl::info FLW 980 "Data fanout: [llength $clones] buffers copied on nets over $max_fanout loads."
     return $clones
