@@ -498,6 +498,38 @@ table gives each finding, its fix and what covers it.
        scaled as sign-off scales it, with the trunks present as regular
        wires, and the sign-off's slew figure is the measure.
      - The sign-off electrical check against the limit on the release run.
+   * - S6
+     - The routed repair estimates its design repair's wires from the
+       placement. It counted 37 slew violations on the extracted wires of
+       run 40 (scan-enable nets behind ``sg13g2_buf_1``, up to 1.173 ns)
+       and repaired none, and it left eight wire buffers of the placement
+       repair with 13 loads against the kit's limit of 8.
+     - High
+     - ``flow/extracted_repair.tcl`` copies buffers over the fanout limit
+       and sizes up the drivers of violating nets on the extracted values
+       before the design repair.
+     - Run 43 (the repair on run 40's database): electrical 19 of 19 and
+       slack 42 of 42 at sign-off. The next whole run is the measure.
+   * - S7
+     - A round of the route that takes a trunk's wire off and repairs
+       antennas in the same session: the repair gives the unrouted trunk a
+       wire made from its global route, the hold keeps it, and the trunk is
+       left open (run 40).
+     - High
+     - A round routes either the nets of the last report's violations and
+       every open trunk, or, when there are none, holds the trunks and then
+       repairs antennas (``flow/route_rounds.tcl``).
+     - The joined check's open-net trace on every joined database, which
+       failed on run 40's first route and passed on its second.
+   * - S8
+     - The routed repair held every cell on a trunk ``dont_touch``, so the
+       design repair stopped (RSZ-3006) on a slew violation of the enable
+       net of a clock gate whose clock pin is on a trunk.
+     - Medium
+     - Only the trunk buffers are held. The check after the repair stops
+       the stage if a trunk net's pins changed.
+     - Run 40's second routed repair and run 43, each without a stop and
+       with the trunk check passing.
        On run 34's database with the sign-off's slow extraction, 1,172 pins
        were over 0.97 ns, the worst at 2.14 ns.
 
