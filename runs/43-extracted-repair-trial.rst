@@ -55,11 +55,18 @@ Hold, slow / typ / fast              +0.194 / +0.105     +0.194 / +0.105
                                      / +0.051 ns         / +0.051 ns
 ===================================  ==================  ==================
 
+A second partial sign-off of the same database
+(``--only logic,layout,decks,timing,gatesim`` on six threads, beside the
+landing checks) then passed size, structure, crossings, equiv, antenna,
+placement, grid, macros, routing, power, ir, drc and lvs, and the timing
+group again. Its gate-level and RTL runs had not finished when the session
+ended and were stopped, so they have no verdict.
+
 Not run
 -------
 
 Run 43 repaired a database that run 40's routed repair had already
 repaired once, so it is not what the flow builds from a clean checkout.
-Only the four checks above ran; DRC, LVS, antenna, routing, power and the
-rest were not run on it, and no view was written. The fix enters the flow
-at the commit that records this run and is judged by the next whole run.
+The function checks, rebuilt, goals and faults were not run on it, the
+gate-level and RTL checks did not finish, and no view was written. The fix
+is judged by the next whole run.
