@@ -4,9 +4,14 @@
 
 # The design repair of placement left buffers with 13 loads (run 40, eight
 # wire buffers against the kit's limit of 8), and the repair on the routed
-# block did not split them. As on the clock tree (clock_fanout.tcl), the
-# loads of such a net are split by place into groups of at most 8, and each
-# group after the first gets a copy of the buffer on the same input net.
+# block did not split them. The loads nearest the buffer stay on it, and the
+# rest are split by place into groups of at most 8, each behind a copy of
+# the buffer that hangs on the buffer's own output net.
+#
+# The copies first shared the buffer's input net, and a copy placed beside
+# its far loads stretched that net to 1.1 mm behind an sg13g2_inv_1 (run 44,
+# 1.64 ns at datafanout_18/A). The repair cannot see such a net, since it
+# keeps the extracted values of a net that it did not change itself.
 # Returns the new buffers.
 proc data_fanout {block {max_fanout 8}} {
     set clones {}
@@ -33,17 +38,29 @@ proc data_fanout {block {max_fanout 8}} {
             utl::warn FLW 981 "Net [$net getName] has [llength $loads] loads behind [$master getName]."
             continue
         }
-        set input [[$buffer findITerm A] getNet]
 
-        set loads  [lsort -integer -index 0 $loads]
-        set groups [expr {int(ceil([llength $loads] / double($max_fanout)))}]
-        set size   [expr {int(ceil([llength $loads] / double($groups)))}]
-        for {set first $size} {$first < [llength $loads]} {incr first $size} {
-            set group [lrange $loads $first [expr {$first + $size - 1}]]
+        # nearest loads stay, the rest go to copies
+        set copies [expr {int(ceil(([llength $loads] - $max_fanout) / double($max_fanout - 1)))}]
+        set kept   [expr {$max_fanout - $copies}]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set by_distance {}
+        foreach load $loads {
+            lassign $load x y
+            lappend by_distance [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] {*}$load]
+        }
+        set moved {}
+        foreach load [lrange [lsort -integer -index 0 $by_distance] $kept end] {
+            lappend moved [lrange $load 1 end]
+        }
+        set moved [lsort -integer -index 0 $moved]
+        set size  [expr {int(ceil([llength $moved] / double($copies)))}]
+
+        for {set first 0} {$first < [llength $moved]} {incr first $size} {
+            set group [lrange $moved $first [expr {$first + $size - 1}]]
             set index [llength $clones]
             set clone [odb::dbInst_create $block $master "datafanout_$index"]
             set output [odb::dbNet_create $block "datafanout_net_$index"]
-            [$clone findITerm A] connect $input
+            [$clone findITerm A] connect $net
             [$clone findITerm X] connect $output
             set x 0
             set y 0
@@ -57,13 +74,6 @@ proc data_fanout {block {max_fanout 8}} {
             $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
             $clone setPlacementStatus PLACED
             lappend clones $clone
-        }
-        set input_loads 0
-        foreach iterm [$input getITerms] {
-            incr input_loads [$iterm isInputSignal]
-        }
-        if {$input_loads > $max_fanout} {
-            utl::warn FLW 985 "Input net [$input getName] of copied buffer [$buffer getName] has $input_loads loads."
         }
     }
     utl::info FLW 980 "Data fanout: [llength $clones] buffers copied on nets over $max_fanout loads."
