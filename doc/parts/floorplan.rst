@@ -573,8 +573,12 @@ The routed block is repaired once more on its own extraction
 ``make layout``). The final extraction uses the sign-off's rules, and its
 capacitance is scaled by 1.12 for the slow corner and by 0.88 for the fast
 corner as sign-off scales it. The repair removes the fill and splits the
-loads of every buffered data net over the kit's fanout limit of 8 between
-copies of its buffer. The drivers of nets that break the slew limit on the
+loads of every buffered data net over the kit's fanout limit of 8. The
+loads nearest the buffer stay on it, and the rest go in groups of at most
+8 to copies of the buffer placed among them and driven from the buffer's
+own output. Copies that shared the buffer's input net stretched that net
+to 1.1 mm behind an inverter in run 44 (1.64 ns at the slow corner), a net
+that the repair keeps at its extracted values and cannot see. The drivers of nets that break the slew limit on the
 extracted wires are sized up one step at a time, since the design repair
 estimates wires from the placement and found none of the 37 slew
 violations of run 40. It then repairs slew,
