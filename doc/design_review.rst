@@ -532,6 +532,18 @@ table gives each finding, its fix and what covers it.
        with the trunk check passing.
        On run 34's database with the sign-off's slow extraction, 1,172 pins
        were over 0.97 ns, the worst at 2.14 ns.
+   * - S9
+     - The fanout copies of S6 shared the input net of their buffer and
+       stood among their far loads, so two copies stretched that net to
+       1.1 mm behind an ``sg13g2_inv_1``. The repair kept the net's
+       extracted values and did not see it, and the sign-off read 1.643 ns
+       at ``datafanout_18/A`` (run 44).
+     - High
+     - The nearest loads stay on the buffer, and the copies hang on its
+       own output net, which keeps at most 8 pins.
+     - Run 46: electrical 19 of 19 and slack 42 of 42 at sign-off on the
+       flow's own finish, setup +0.280 ns slow. The clean release run is
+       the measure.
 
 8 Review of ECO 1
 =================

@@ -41,3 +41,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 42-eco1-layout-trial,2429324,ECO 1 layout stage on run 34's final database (trial; cone copy 1135 cells and 32 flops; sign-off subset fails slack antenna goals),-0.066,not read,+0.077,not run,0 router at sign-off; 1 antenna net,not measured
 40-refreeze-signoff,a70405b,6_final and sign-off (re-freeze outline; route restarted at 615d041 and routed repair at d85756d; SIGNOFF FAIL on electrical: 37 slew pins to 1.173 ns and 8 fanout pins of 13),+0.134,0.000,+0.051,0,0 router; 0 DRC; LVS clean,1205179
 43-extracted-repair-trial,c1013ca + extracted_repair.tcl,6_final after a second routed repair (trial on run 40's database; sign-off parasitics electrical slack clocks only),+0.170,0.000,+0.051,not run,0 router; joined check pass,not measured
+44-routed-repair-views,1c2a23f,6_final and sign-off (route-eco and views at 50af4c4 on run 40's route; SIGNOFF FAIL on electrical: 4 slew pins to 1.643 ns at fanout copies on a shared input net),+0.003,0.000,+0.053,not run,0 router; 0 DRC; LVS clean,1205484
