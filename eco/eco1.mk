@@ -104,12 +104,17 @@ eco1-size:
 # Layout of the ECO on the routed release
 # ----------------------------------------------------------------------------
 # The cone copy comes from the two netlists (eco/eco1_edits.py) and is
-# applied, placed and routed on the release's 6_final.odb in the ECO's
-# variant (eco/eco1_layout.tcl). The flow's repair on extracted wires then
-# runs there as make route-eco runs it for the release: the routed ECO is
-# reported once for its parasitics, repaired by flow/signoff_eco.tcl with the
-# trunks held, filled by flow/signoff_eco_fill.tcl and checked, and the
-# report and GDS steps make 6_final of the variant.
+# applied and placed on the release's 6_final.odb in the ECO's variant
+# (eco/eco1_layout.tcl). Every route of the ECO is a held route
+# (eco/eco1_route.tcl): in a scratch session, each net that keeps its wire
+# is held, the nets without wires are routed, and their wires are copied
+# into the ECO's database, so no other net is routed again. Rounds
+# (eco/eco1_rounds.tcl) take the nets of violations and open nets off again
+# and repair antennas until a round finds nothing to route. The routed ECO
+# is then reported once for its parasitics, repaired on them
+# (eco/eco1_repair.tcl), routed and rounded again, filled by
+# flow/signoff_eco_fill.tcl and checked, and the report and GDS steps make
+# 6_final of the variant.
 ECO1_RELEASE  = $(WORK_HOME)/results/ihp-sg13g2/aoede_mod/base
 ECO1_SPEF_DIR = $(ECO1_WORK)/eco_parasitics/$(ECO1_VARIANT)
 
@@ -119,20 +124,30 @@ ECO1_RUN = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            FLOW_VARIANT=$(ECO1_VARIANT) SDC_FILE=$(SDC_FILE) \
            MAC_LANES=$(MAC_LANES) NUM_CORES=$(ECO1_CORES)
 
-# Held routes of the variant, one a session, until a round finds nothing
-# to route, as the route_rounds macro of the Makefile does for the release.
-# Two rounds are given, since a trunk that is still in violation after the
-# second has come back to the same place each time (ECO 1 trial).
-ECO1_ROUNDS ?= 1 2
+# Held route of the hand-off $(1) (.odb, .def and .guide) into $(2), with
+# the router report $(3) and the log $(4)
+ECO1_ROUTE_ITERATIONS ?= 5
+define eco1_route
+	rm -f $(ECO1_RESULTS)/$(2); \
+	$(ECO1_RUN) ECO1_ROUTE_IN=$(1) ECO1_ROUTE_OUT=$(2) ECO1_ROUTE_REPORT=$(ECO1_REPORTS)/$(3) \
+	    ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) \
+	    RUN_SCRIPT=$(CURDIR)/eco/eco1_route.tcl RUN_LOG_NAME_STEM=$(4) run && \
+	test -f $(ECO1_RESULTS)/$(2)
+endef
+
+# Rounds on the routed database $(1) with its router report $(2), each a
+# session that finds the nets to route and a held route of them, until a
+# round finds nothing to route
+ECO1_ROUNDS ?= 1 2 3 4 5 6
 define eco1_rounds
 	for round in $(ECO1_ROUNDS); do \
-	    rm -f $(ECO1_REPORTS)/$(4).status; \
-	    $(ECO1_RUN) ROUND_ODB=$(1) ROUND_SDC=6_final.sdc ROUND_REPORT=$(ECO1_REPORTS)/$(2) ROUND_ANTENNAS=$(3) \
-	        ROUND_STATUS=$(ECO1_REPORTS)/$(4).status RUN_SCRIPT=$(CURDIR)/flow/route_rounds.tcl \
-	        RUN_LOG_NAME_STEM=$(4)$$round run || exit 1; \
-	    test -f $(ECO1_REPORTS)/$(4).status || { echo "route round $$round wrote no status"; exit 1; }; \
-	    echo "route round $$round: $$(cat $(ECO1_REPORTS)/$(4).status)"; \
-	    if [ "$$(cat $(ECO1_REPORTS)/$(4).status)" = clean ]; then exit 0; fi; \
+	    rm -f $(ECO1_REPORTS)/$(3).status; \
+	    $(ECO1_RUN) ROUND_ODB=$(1) ROUND_REPORT=$(ECO1_REPORTS)/$(2) ROUND_STATUS=$(ECO1_REPORTS)/$(3).status \
+	        ECO1_HANDOFF=$(3) RUN_SCRIPT=$(CURDIR)/eco/eco1_rounds.tcl RUN_LOG_NAME_STEM=$(3)$$round run || exit 1; \
+	    test -f $(ECO1_REPORTS)/$(3).status || { echo "route round $$round wrote no status"; exit 1; }; \
+	    echo "route round $$round: $$(cat $(ECO1_REPORTS)/$(3).status)"; \
+	    if [ "$$(cat $(ECO1_REPORTS)/$(3).status)" = clean ]; then exit 0; fi; \
+	    $(call eco1_route,$(3),$(1),$(2),$(3)_route$$round) || exit 1; \
 	done; \
 	echo "route rounds: not clean after rounds $(ECO1_ROUNDS)"; exit 1
 endef
@@ -144,30 +159,35 @@ eco1-layout:
 	$(MAKE) --no-print-directory eco1-repair
 	$(MAKE) --no-print-directory eco1-finish
 
-# Cone copy, sweep, placement and held route on the release. When the
-# rounds end with a violation, the trunks in it get their release wires
-# back (eco/eco1_trunks.tcl) and the rounds run once more.
+# Cone copy, sweep and placement on the release, then the held route and
+# its rounds
 eco1-place:
-	test -f $(ECO1_RELEASE)/6_final.odb -a -f $(ECO1_RELEASE)/6_final.sdc -a -f $(ECO1_RELEASE)/6_final.def
+	test -f $(ECO1_RELEASE)/6_final.odb -a -f $(ECO1_RELEASE)/6_final.sdc
 	test -f $(ECO1_RESULTS)/1_2_yosys.v
 	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS)
-	rm -f $(ECO1_RESULTS)/6_*.odb $(ECO1_RESULTS)/6_final.* $(ECO1_RESULTS)/6_1_*
+	rm -f $(ECO1_RESULTS)/6_*.odb $(ECO1_RESULTS)/6_*.def $(ECO1_RESULTS)/6_*.guide $(ECO1_RESULTS)/6_*.nets \
+	      $(ECO1_RESULTS)/6_final.* $(ECO1_RESULTS)/6_1_*
 	cp $(ECO1_RELEASE)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc
 	cp $(ECO1_RELEASE)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
 	python3 eco/eco1_edits.py --frozen $(ECO1_FROZEN) --patched $(ECO1_RESULTS)/1_2_yosys.v \
 	    --liberty $(ECO1_LIBS) --out $(ECO1_RESULTS)/eco1_edits.tcl | tee $(ECO1_REPORTS)/eco1_edits.txt
 	$(ECO1_RUN) ECO1_START_ODB=../base/6_final.odb ECO1_START_SDC=../base/6_final.sdc \
-	    ECO1_EDITS=$(ECO1_RESULTS)/eco1_edits.tcl ECO1_ROUTE_ODB=6_eco1_route.odb \
-	    ECO1_ROUTE_REPORT=6_eco1_drc.rpt RUN_SCRIPT=$(CURDIR)/eco/eco1_layout.tcl RUN_LOG_NAME_STEM=6_eco1 run
-	test -f $(ECO1_RESULTS)/6_eco1_route.odb
-	( $(call eco1_rounds,6_eco1_route.odb,6_eco1_drc.rpt,1,6_eco1_round) ) || { \
-	    $(ECO1_RUN) ROUND_ODB=6_eco1_route.odb ROUND_SDC=6_final.sdc ROUND_REPORT=$(ECO1_REPORTS)/6_eco1_drc.rpt \
-	        ECO1_RELEASE_ODB=$(ECO1_RELEASE)/6_final.odb ECO1_RELEASE_DEF=$(ECO1_RELEASE)/6_final.def \
-	        RUN_SCRIPT=$(CURDIR)/eco/eco1_trunks.tcl RUN_LOG_NAME_STEM=6_eco1_trunks run || exit 1; \
-	    ( $(call eco1_rounds,6_eco1_route.odb,6_eco1_drc.rpt,1,6_eco1_trunks_round) ); }
+	    ECO1_EDITS=$(ECO1_RESULTS)/eco1_edits.tcl ECO1_HANDOFF=6_eco1_edit \
+	    RUN_SCRIPT=$(CURDIR)/eco/eco1_layout.tcl RUN_LOG_NAME_STEM=6_eco1 run
+	test -f $(ECO1_RESULTS)/6_eco1_edit.odb
+	$(call eco1_route,6_eco1_edit,6_eco1_route.odb,6_eco1_drc.rpt,6_eco1_route)
+	$(call eco1_rounds,6_eco1_route.odb,6_eco1_drc.rpt,6_eco1_round)
 
 # The routed ECO is reported once for its parasitics, scaled as sign-off
-# scales them, and repaired with the trunks held
+# scales them, and repaired on them
+define eco1_repair
+	$(ECO1_RUN) ECO_SPEF_DIR=$(1) ECO1_HANDOFF=6_eco_edit RUN_SCRIPT=$(CURDIR)/eco/eco1_repair.tcl \
+	    RUN_LOG_NAME_STEM=6_eco run
+	test -f $(ECO1_RESULTS)/6_eco_edit.odb
+	$(call eco1_route,6_eco_edit,6_eco_route.odb,6_eco_drc.rpt,6_eco_route)
+	$(call eco1_rounds,6_eco_route.odb,6_eco_drc.rpt,6_eco_round)
+endef
+
 eco1-repair:
 	test -f $(ECO1_RESULTS)/6_eco1_route.odb
 	cp $(ECO1_RESULTS)/6_eco1_route.odb $(ECO1_RESULTS)/6_1_fill.odb
@@ -179,13 +199,7 @@ eco1-repair:
 	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 0.88 PF/' $(ECO1_RESULTS)/6_final.spef > $(ECO1_SPEF_DIR)/fast_1p32V_m40C.spef
 	grep -q '^\*C_UNIT 1.12 PF$$' $(ECO1_SPEF_DIR)/slow_1p08V_125C.spef
 	grep -q '^\*C_UNIT 0.88 PF$$' $(ECO1_SPEF_DIR)/fast_1p32V_m40C.spef
-	$(ECO1_RUN) ECO_SPEF_DIR=$(ECO1_SPEF_DIR) RUN_SCRIPT=$(CURDIR)/eco/eco1_repair.tcl RUN_LOG_NAME_STEM=6_eco run
-	test -f $(ECO1_RESULTS)/6_eco_route.odb
-	( $(call eco1_rounds,6_eco_route.odb,6_eco_drc.rpt,1,6_eco_round) ) || { \
-	    $(ECO1_RUN) ROUND_ODB=6_eco_route.odb ROUND_SDC=6_final.sdc ROUND_REPORT=$(ECO1_REPORTS)/6_eco_drc.rpt \
-	        ECO1_RELEASE_ODB=$(ECO1_RELEASE)/6_final.odb ECO1_RELEASE_DEF=$(ECO1_RELEASE)/6_final.def \
-	        RUN_SCRIPT=$(CURDIR)/eco/eco1_trunks.tcl RUN_LOG_NAME_STEM=6_eco_trunks run || exit 1; \
-	    ( $(call eco1_rounds,6_eco_route.odb,6_eco_drc.rpt,1,6_eco_trunks_round) ); }
+	$(call eco1_repair,$(ECO1_SPEF_DIR))
 
 # Fill, the joined route's checks, and the flow's report and GDS steps
 eco1-finish:
@@ -201,13 +215,7 @@ ECO1_SIGNOFF_SPEF_DIR ?= $(CURDIR)/build/signoff/aoede_mod_eco1/parasitics
 .PHONY: eco1-signoff-repair
 eco1-signoff-repair:
 	test -f $(ECO1_SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef -a -f $(ECO1_SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef
-	$(ECO1_RUN) ECO_SPEF_DIR=$(ECO1_SIGNOFF_SPEF_DIR) RUN_SCRIPT=$(CURDIR)/eco/eco1_repair.tcl RUN_LOG_NAME_STEM=6_eco run
-	test -f $(ECO1_RESULTS)/6_eco_route.odb
-	( $(call eco1_rounds,6_eco_route.odb,6_eco_drc.rpt,1,6_eco_round) ) || { \
-	    $(ECO1_RUN) ROUND_ODB=6_eco_route.odb ROUND_SDC=6_final.sdc ROUND_REPORT=$(ECO1_REPORTS)/6_eco_drc.rpt \
-	        ECO1_RELEASE_ODB=$(ECO1_RELEASE)/6_final.odb ECO1_RELEASE_DEF=$(ECO1_RELEASE)/6_final.def \
-	        RUN_SCRIPT=$(CURDIR)/eco/eco1_trunks.tcl RUN_LOG_NAME_STEM=6_eco_trunks run || exit 1; \
-	    ( $(call eco1_rounds,6_eco_route.odb,6_eco_drc.rpt,1,6_eco_trunks_round) ); }
+	$(call eco1_repair,$(ECO1_SIGNOFF_SPEF_DIR))
 	$(MAKE) --no-print-directory eco1-finish
 
 # From a clean checkout: the release, then the ECO on it

@@ -589,12 +589,11 @@ utl::info FLW 2022 "ECO cells: $added_cells added, $removed_cells removed; wires
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1.rpt
 
 # ----------------------------------------------------------------------------
-# Detailed route
+# Hand-off to the held route
 # ----------------------------------------------------------------------------
-stamp route
-set drc_report $::env(REPORTS_DIR)/$::env(ECO1_ROUTE_REPORT)
-trunk_hold
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-trunk_join
+# eco1_route.tcl routes the nets without wires in a session of its own
 stamp written
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO1_ROUTE_ODB)
+set stem $::env(RESULTS_DIR)/$::env(ECO1_HANDOFF)
+orfs_write_db $stem.odb
+write_def $stem.def
+write_guides $stem.guide

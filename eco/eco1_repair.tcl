@@ -2,16 +2,15 @@
 # eco1_repair.tcl : repair of the routed ECO on its extracted wires
 # ============================================================================
 
-# The steps and margins are those of flow/signoff_eco.tcl, run on the
-# parasitics in ECO_SPEF_DIR. The copied cones come without synthesis
-# buffers, and nets of 50 loads broke slew and capacitance (setup -5.6 ns in
-# the ECO 1 trial). signoff_eco.tcl repairs them with the trunk cells
-# dont_touch and stopped at the enable net of a gate copy (RSZ-3006), and
-# with the incremental global route open it stopped again (RSZ-0074). So the
-# design repair runs here with only the trunk nets dont_touch, the timing
-# repair with the trunk cells dont_touch as in the flow, and the guides are
-# made again by a whole global route, followed by the antenna repair of
-# global_route_check.tcl.
+# The steps are those of flow/signoff_eco.tcl, run on the parasitics in
+# ECO_SPEF_DIR. The copied cones come without synthesis buffers, and nets of
+# 50 loads broke slew and capacitance (setup -5.6 ns in the ECO 1 trial), so
+# the design repair always runs, with only the trunk nets dont_touch; the
+# timing repair runs with the trunk cells dont_touch, as in the flow. With
+# the incremental global route open the resizer stopped (RSZ-0074), so the
+# guides are made again by a whole global route. The new nets are estimated
+# from the placement, which read 0.09 ns better than sign-off in the trial,
+# so the setup margin is 0.15 ns.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(FLOW_DIR)/trunk_hold.tcl
@@ -80,7 +79,7 @@ foreach net $trunks {
         }
     }
 }
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 eco_slack "repaired"
 foreach inst $kept_tree {
@@ -140,29 +139,12 @@ source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR)/global_route_setup.tcl
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1_repair.rpt
 
-# Only the new diodes are legalized
-set placed [dict create]
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] 1
-}
-repair_antennas -iterations 5 -ratio_margin 50
-global_route -start_incremental
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1_antennas.rpt
-utl::info FLW 2056 "Antenna diodes added: [expr {[llength [$block getInsts]] - [dict size $placed]}]."
-
-set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
-trunk_hold
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-trunk_join
-orfs_write_db $::env(RESULTS_DIR)/6_eco_route.odb
+# ----------------------------------------------------------------------------
+# Hand-off to the held route
+# ----------------------------------------------------------------------------
+# eco1_route.tcl routes the nets without wires in a session of its own, and
+# the rounds repair the antennas on the routed wires
+set stem $::env(RESULTS_DIR)/$::env(ECO1_HANDOFF)
+orfs_write_db $stem.odb
+write_def $stem.def
+write_guides $stem.guide
