@@ -42,4 +42,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 40-refreeze-signoff,a70405b,6_final and sign-off (re-freeze outline; route restarted at 615d041 and routed repair at d85756d; SIGNOFF FAIL on electrical: 37 slew pins to 1.173 ns and 8 fanout pins of 13),+0.134,0.000,+0.051,0,0 router; 0 DRC; LVS clean,1205179
 43-extracted-repair-trial,c1013ca + extracted_repair.tcl,6_final after a second routed repair (trial on run 40's database; sign-off parasitics electrical slack clocks only),+0.170,0.000,+0.051,not run,0 router; joined check pass,not measured
 44-routed-repair-views,1c2a23f,6_final and sign-off (route-eco and views at 50af4c4 on run 40's route; SIGNOFF FAIL on electrical: 4 slew pins to 1.643 ns at fanout copies on a shared input net),+0.003,0.000,+0.053,not run,0 router; 0 DRC; LVS clean,1205484
-47-eco1-held-route-trial,084e077 + eco held route,ECO 1 held route on run 44's final database (trial; every other net held; 1168 cells added 1132 removed; rounds end with 5 router violations; about 2001 nets rerouted by own count),not read,not read,not read,not run,5 router; antennas not repaired,not measured
+47-eco1-held-route-trial,f9c7d95,ECO 1 held route on run 44's final database (trial; every other net held; 1168 cells added 1132 removed; rounds end with 5 router violations; about 2001 nets rerouted by own count),not read,not read,not read,not run,5 router; antennas not repaired,not measured
+45-clean-rebuild-views,1c2a23f,views of a clean make signoff (stopped before sign-off; abstract compliance report and netlist equal to run 44's byte for byte; GDS geometry equal),not read,not read,not read,not read,not read,not measured
