@@ -44,3 +44,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 44-routed-repair-views,1c2a23f,6_final and sign-off (route-eco and views at 50af4c4 on run 40's route; SIGNOFF FAIL on electrical: 4 slew pins to 1.643 ns at fanout copies on a shared input net),+0.003,0.000,+0.053,not run,0 router; 0 DRC; LVS clean,1205484
 47-eco1-held-route-trial,f9c7d95,ECO 1 held route on run 44's final database (trial; every other net held; 1168 cells added 1132 removed; rounds end with 5 router violations; about 2001 nets rerouted by own count),not read,not read,not read,not run,5 router; antennas not repaired,not measured
 45-clean-rebuild-views,1c2a23f,views of a clean make signoff (stopped before sign-off; abstract compliance report and netlist equal to run 44's byte for byte; GDS geometry equal),not read,not read,not read,not read,not read,not measured
+46-routed-repair-output-copies,084e077,6_final and sign-off (route-eco and views at 66d7a53 on run 40's route; copies on the buffer's output net; SIGNOFF PASS 31 checks; own checks pass but rules and compliance open on trunk_layers),+0.280,0.000,+0.051,not run,0 router; 0 DRC; LVS clean,1205455
