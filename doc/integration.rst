@@ -42,9 +42,10 @@ sign-off compares them with the views of its own run.
      - Yield-rule compliance report of the routed block
 
 At release 1.0 the committed abstract and report were those of run 30,
-which run 34 wrote again byte for byte. From a70405b they are those of run
-40, the first build of the outline of release 1.1, which is not signed off
-and not released; the die, pins and feed points of this document remain
+which run 34 wrote again byte for byte. From 084e077 they are those of run
+46, the routed repair of the flow of release 1.1 on run 40's route, which
+is not signed off and not released (runs 40 and 44 wrote the earlier
+ones); the die, pins and feed points of this document remain
 those of release 1.0 until 1.1 is named. The views of release 1.0 (run 34)
 are listed below with their sizes and SHA-256 sums. The GDS and SPEF of runs 30 and 33 differ from
 them only in their time stamps.

@@ -51,25 +51,36 @@ this flow from synthesis to sign-off for the first time
 way and the run went on from the stage that each fix changed, so it is not
 one clean `make signoff`. Trunk runs beyond pin access fell from 1,028 to
 32 in the compliance report and from 916 to 27 in the rule check, with no
-trunk spacing exception, and utilization is 55.91%. The sign-off command
-failed on one check: 37 pins on scan-enable nets reach 1.17 ns of slew at
-the slow corner against the 0.97 ns limit, and eight buffers drive 13 loads
-against the kit's 8. The routed repair reads no extracted wire in its
-design repair, so it did not see them. Every other check of the run
-passed; the figures are in the run record. The routed repair now copies
-buffers over the fanout limit and sizes up the drivers of slew violations
-on the extracted wires (`flow/extracted_repair.tcl`). Run 43 repaired run
-40's database so and passed the sign-off's parasitics, electrical, slack
-and clocks checks (setup +0.170 ns slow, hold +0.051 ns fast); the whole
-flow with this repair has not yet run from a clean checkout.
+trunk spacing exception, and utilization is 55.91%. The sign-off failed on
+37 slew pins of scan-enable nets (up to 1.17 ns at the slow corner) and on
+eight buffers with 13 loads against the kit's 8, which the routed repair
+did not see. The routed repair now splits such loads between copies of the
+buffer and sizes up the drivers of slew violations on the extracted wires
+(`flow/extracted_repair.tcl`). Its first form put the copies on the
+buffer's input net, and run 44 failed the same check on four pins behind
+two copies 1.1 mm from their inverter (`runs/44-routed-repair-views.rst`).
+The copies now hang on the buffer's own output. Run 46 made the routed
+repair and the views so on run 40's route, which is the route that a clean
+checkout builds (run 45 rebuilt run 44's views and netlist byte for byte
+from a clean checkout). On run 46's database the sign-off gave SIGNOFF
+PASS with 31 checks, setup +0.280 ns at the slow corner, hold +0.051 ns at
+the fast one and a worst data transition of 0.931 ns, and every own check
+passed except rules and compliance, which are open on the `trunk_layers`
+row alone (`runs/46-routed-repair-output-copies.rst`). Run 46 is a
+restart from run 40's route and ran without `--record` and `--release`,
+so the release still needs one clean `make signoff` of a commit that holds
+its views, and `signoff run --release` on that build.
 ECO 1, the DRM+ frame structure of ES 201 980 for mode E, is specified,
 modelled, patched (`eco/eco1.patch`) and passes its bench, coverage and
 mutants through `signoff/aoede_mod_eco1.toml`. Its layout stage
 (`make eco1-layout`) was tried on release 1.0's database (run 42): the
 equivalence, frozen, structure and routing checks passed, and setup
 (-0.066 ns), one antenna net and the count of rerouted nets (4,041 against
-2,050) failed. The ECO is made on release 1.1's database once 1.1 is
-named.
+2,050) failed. The stage now routes the changed nets with every other net
+held (run 47): about 2,001 nets were rerouted and no trunk changed, but
+the rounds end with five router violations, so its repair, fill and
+sign-off have not run. The ECO is made on release 1.1's database once 1.1
+is named.
 
 ## Targets and results
 
