@@ -125,21 +125,27 @@ ECO1_RUN = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            MAC_LANES=$(MAC_LANES) NUM_CORES=$(ECO1_CORES)
 
 # Held route of the hand-off $(1) (.odb, .def and .guide) into $(2), with
-# the router report $(3) and the log $(4)
+# the router report $(3), the log $(4) and $(5) router iterations
 ECO1_ROUTE_ITERATIONS ?= 5
 define eco1_route
 	rm -f $(ECO1_RESULTS)/$(2); \
 	$(ECO1_RUN) ECO1_ROUTE_IN=$(1) ECO1_ROUTE_OUT=$(2) ECO1_ROUTE_REPORT=$(ECO1_REPORTS)/$(3) \
-	    ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) \
+	    ECO1_ROUTE_ITERATIONS=$(5) \
 	    RUN_SCRIPT=$(CURDIR)/eco/eco1_route.tcl RUN_LOG_NAME_STEM=$(4) run && \
 	test -f $(ECO1_RESULTS)/$(2)
 endef
 
 # Rounds on the routed database $(1) with its router report $(2), each a
 # session that finds the nets to route and a held route of them, until a
-# round finds nothing to route
-ECO1_ROUNDS ?= 1 2 3 4 5 6
+# round finds nothing to route. A round routes a few nets, so its
+# iterations are cheap. With five, the last rounds of the first trial on
+# release 1.1 stopped at 4 and 3 violations between nets of the same round
+# while the router was still improving (8, 8, 3). An antenna repair takes a
+# round of its own and another to check it.
+ECO1_ROUNDS ?= 1 2 3 4 5 6 7 8 9 10
+ECO1_ROUND_ITERATIONS ?= 20
 define eco1_rounds
+	rm -f $(ECO1_REPORTS)/$(2).last; \
 	for round in $(ECO1_ROUNDS); do \
 	    rm -f $(ECO1_REPORTS)/$(3).status; \
 	    $(ECO1_RUN) ROUND_ODB=$(1) ROUND_REPORT=$(ECO1_REPORTS)/$(2) ROUND_STATUS=$(ECO1_REPORTS)/$(3).status \
@@ -147,7 +153,7 @@ define eco1_rounds
 	    test -f $(ECO1_REPORTS)/$(3).status || { echo "route round $$round wrote no status"; exit 1; }; \
 	    echo "route round $$round: $$(cat $(ECO1_REPORTS)/$(3).status)"; \
 	    if [ "$$(cat $(ECO1_REPORTS)/$(3).status)" = clean ]; then exit 0; fi; \
-	    $(call eco1_route,$(3),$(1),$(2),$(3)_route$$round) || exit 1; \
+	    $(call eco1_route,$(3),$(1),$(2),$(3)_route$$round,$(ECO1_ROUND_ITERATIONS)) || exit 1; \
 	done; \
 	echo "route rounds: not clean after rounds $(ECO1_ROUNDS)"; exit 1
 endef
@@ -175,7 +181,7 @@ eco1-place:
 	    ECO1_EDITS=$(ECO1_RESULTS)/eco1_edits.tcl ECO1_HANDOFF=6_eco1_edit \
 	    RUN_SCRIPT=$(CURDIR)/eco/eco1_layout.tcl RUN_LOG_NAME_STEM=6_eco1 run
 	test -f $(ECO1_RESULTS)/6_eco1_edit.odb
-	$(call eco1_route,6_eco1_edit,6_eco1_route.odb,6_eco1_drc.rpt,6_eco1_route)
+	$(call eco1_route,6_eco1_edit,6_eco1_route.odb,6_eco1_drc.rpt,6_eco1_route,$(ECO1_ROUTE_ITERATIONS))
 	$(call eco1_rounds,6_eco1_route.odb,6_eco1_drc.rpt,6_eco1_round)
 
 # The routed ECO is reported once for its parasitics, scaled as sign-off
@@ -184,7 +190,7 @@ define eco1_repair
 	$(ECO1_RUN) ECO_SPEF_DIR=$(1) ECO1_HANDOFF=6_eco_edit RUN_SCRIPT=$(CURDIR)/eco/eco1_repair.tcl \
 	    RUN_LOG_NAME_STEM=6_eco run
 	test -f $(ECO1_RESULTS)/6_eco_edit.odb
-	$(call eco1_route,6_eco_edit,6_eco_route.odb,6_eco_drc.rpt,6_eco_route)
+	$(call eco1_route,6_eco_edit,6_eco_route.odb,6_eco_drc.rpt,6_eco_route,$(ECO1_ROUTE_ITERATIONS))
 	$(call eco1_rounds,6_eco_route.odb,6_eco_drc.rpt,6_eco_round)
 endef
 

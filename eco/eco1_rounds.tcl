@@ -72,6 +72,47 @@ if {$stuck > 0} {
     utl::error FLW 2122 "$stuck violations lie between held nets, which no round can route again."
 }
 
+# Partners of the last round
+# A long net routed again with its partner held tends to move the violation
+# to another held neighbour, and back in the next round (ECO 1 after the
+# repair on release 1.1: three fanout nets of 7 to 9 loads, each with two
+# neighbours in turn). A net that had a violation in the last round as well
+# takes the partners of that round with it, so that all of them are free
+# in one route.
+set last_report $report.last
+set partners [dict create]
+if {[file exists $last_report]} {
+    foreach marker [trunk_report_markers $last_report [$block getDbUnitsPerMicron]] {
+        foreach name [lindex $marker 0] {
+            foreach other [lindex $marker 0] {
+                if {$other ne $name} {
+                    dict set partners $name $other 1
+                }
+            }
+        }
+    }
+}
+set repeated 0
+foreach name [dict keys $cleared_names] {
+    if {![dict exists $partners $name]} {
+        continue
+    }
+    foreach other [dict keys [dict get $partners $name]] {
+        set net [$block findNet $other]
+        if {$net eq "NULL" || [$net isSpecial] || [is_trunk $net] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        dict set cleared_names $other 1
+        incr cleared
+        incr repeated
+    }
+}
+if {$repeated > 0} {
+    utl::info FLW 2126 "$repeated partners of the last round routed again with nets that repeat a violation."
+}
+file copy -force $report $last_report
+
 # ----------------------------------------------------------------------------
 # Open nets of the last route
 # ----------------------------------------------------------------------------

@@ -7,10 +7,11 @@
 # becomes special, with its shapes and patches as special wires, so the
 # router moves none of them. Held Metal4 and Metal5 shapes of a trunk also
 # get obstructions out to the extra spacing of its rule, as in
-# trunk_hold.tcl. The router takes only the nets without wires, and their
-# new wires are copied into the database of ECO1_ROUTE_IN, which is written
-# as ECO1_ROUTE_OUT. Loaded from the .odb, such a session stopped the
-# router, so the DEF is read here.
+# trunk_hold.tcl. A held signal net that leaves a pin to route no free via
+# site is routed again as well. The router takes only the nets without
+# wires, and their new wires are copied into the database of ECO1_ROUTE_IN,
+# which is written as ECO1_ROUTE_OUT. Loaded from the .odb, such a session
+# stopped the router, so the DEF is read here.
 source $::env(FLOW_DIR)/trunk_hold.tcl
 
 set stem   $::env(RESULTS_DIR)/$::env(ECO1_ROUTE_IN)
@@ -94,26 +95,150 @@ if {[$block findNonDefaultRule $::trunk_rule] ne "NULL"} {
     }
 }
 
+set routed {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] >= 2} {
+        lappend routed $net
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Access sites of the pins to route
+# ----------------------------------------------------------------------------
+# The router chooses pin access points from the cells alone and never looks
+# at held wires. A new cell placed where a release wire crosses on Metal1 or
+# Metal2 can then be left with every access point under a held shape, and
+# the short that follows cannot be cleared by routing the new net again.
+# Each Metal1 pin of a net to route gets its via sites (Metal2 tracks by
+# Metal1 tracks, and the centre of each pin shape), and a site is blocked by
+# a held shape within the layer's spacing of the via.
+set site_bin   2000
+set sites      {}
+set site_pins  {}
+set site_grid  [dict create]
+set metal1     [$tech findLayer Metal1]
+set metal2     [$tech findLayer Metal2]
+lassign [[$block findTrackGrid $metal2] getGridPatternX 0] track_x0 track_x_count track_x_step
+lassign [[$block findTrackGrid $metal1] getGridPatternY 0] track_y0 track_y_count track_y_step
+
+# Via1 at a site: Metal1 enclosure, cut and Metal2 landing, each grown by
+# the spacing of its layer less one unit
+set access_reach [dict create Metal1 {284 324} Via1 {314 314} Metal2 {309 354}]
+
+proc on_track {low high origin step} {
+    set first [expr {$origin + int(ceil(($low - $origin) / double($step))) * $step}]
+    set values {}
+    for {set value $first} {$value <= $high} {incr value $step} {
+        lappend values $value
+    }
+    return $values
+}
+
+foreach net $routed {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        set pin_sites {}
+        foreach pair [$iterm getGeometries] {
+            lassign $pair layer rect
+            if {[$layer getName] ne "Metal1"} {
+                continue
+            }
+            set x_low [expr {[$rect xMin] + 95}]
+            set x_high [expr {[$rect xMax] - 95}]
+            set y_low [expr {[$rect yMin] + 95}]
+            set y_high [expr {[$rect yMax] - 95}]
+            if {$x_low > $x_high || $y_low > $y_high} {
+                continue
+            }
+            set xs [concat [on_track $x_low $x_high $track_x0 $track_x_step] [expr {([$rect xMin] + [$rect xMax]) / 2}]]
+            set ys [concat [on_track $y_low $y_high $track_y0 $track_y_step] [expr {([$rect yMin] + [$rect yMax]) / 2}]]
+            foreach x [lsort -unique -integer $xs] {
+                foreach y [lsort -unique -integer $ys] {
+                    set index [llength $sites]
+                    lappend sites [list [llength $site_pins] $x $y]
+                    lappend pin_sites $index
+                    dict lappend site_grid "[expr {$x / $site_bin}],[expr {$y / $site_bin}]" $index
+                }
+            }
+        }
+        if {[llength $pin_sites] > 0} {
+            lappend site_pins [list $iterm $pin_sites]
+        }
+    }
+}
+set site_blockers [dict create]
+
+# Held nets whose shape on LAYER in BOX blocks a site
+proc block_sites {name layer box} {
+    upvar #0 access_reach reach site_grid grid sites all site_bin bin site_blockers blockers
+    if {![dict exists $reach $layer]} {
+        return
+    }
+    lassign [dict get $reach $layer] reach_x reach_y
+    lassign $box x_min y_min x_max y_max
+    for {set bx [expr {($x_min - $reach_x) / $bin}]} {$bx <= ($x_max + $reach_x) / $bin} {incr bx} {
+        for {set by [expr {($y_min - $reach_y) / $bin}]} {$by <= ($y_max + $reach_y) / $bin} {incr by} {
+            if {![dict exists $grid "$bx,$by"]} {
+                continue
+            }
+            foreach index [dict get $grid "$bx,$by"] {
+                lassign [lindex $all $index] - x y
+                if {$x_min < $x + $reach_x && $x_max > $x - $reach_x && $y_min < $y + $reach_y && $y_max > $y - $reach_y} {
+                    dict set blockers $index $name 1
+                }
+            }
+        }
+    }
+}
+
+# Supply vias and Metal2 block sites too, and are never freed. The Metal1
+# rails lie clear of every pin.
+foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getBlockVia]
+                }
+                lassign [$sbox getViaXY] x y
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {$layer ne "NULL" && [$layer getName] in {Via1 Metal2}} {
+                        block_sites [$net getName] [$layer getName] [list [expr {$x + [$box xMin]}] \
+                            [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                    }
+                }
+            } elseif {[[$sbox getTechLayer] getName] eq "Metal2"} {
+                block_sites [$net getName] Metal2 [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
 set held 0
 set held_trunks 0
 set shapes 0
 set obstructions 0
-set routed {}
-set unguided {}
+set held_nets [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        if {[$net getITermCount] + [$net getBTermCount] >= 2} {
-            lappend routed $net
-            if {[llength [$net getGuides]] == 0} {
-                lappend unguided [$net getName]
-            }
-        }
         continue
     }
+    set name [$net getName]
     set rule  [$net getNonDefaultRule]
     set trunk [expr {$rule ne "NULL" && [$rule getName] eq $::trunk_rule}]
 
@@ -133,18 +258,21 @@ foreach net [$block getNets] {
                     set via [$shape getVia]
                 }
                 odb::dbSBox_create $swire $via $x $y NONE
-                if {$trunk} {
-                    foreach box [$via getBoxes] {
-                        set layer [$box getTechLayer]
-                        if {$layer ne "NULL"} {
-                            lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {$layer ne "NULL"} {
+                        set via_box [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                        block_sites $name [$layer getName] $via_box
+                        if {$trunk} {
+                            lappend boxes [list [$layer getName] {*}$via_box]
                         }
                     }
                 }
             } else {
                 set layer [$shape getTechLayer]
                 odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                block_sites $name [$layer getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
                 if {$trunk} {
                     lappend boxes [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
                 }
@@ -152,10 +280,11 @@ foreach net [$block getNets] {
             incr shapes
         }
     }
-    if {[dict exists $patches [$net getName]]} {
-        foreach patch [dict get $patches [$net getName]] {
-            lassign $patch name x_min y_min x_max y_max
-            odb::dbSBox_create $swire [$tech findLayer $name] $x_min $y_min $x_max $y_max NONE
+    if {[dict exists $patches $name]} {
+        foreach patch [dict get $patches $name] {
+            lassign $patch layer_name x_min y_min x_max y_max
+            odb::dbSBox_create $swire [$tech findLayer $layer_name] $x_min $y_min $x_max $y_max NONE
+            block_sites $name $layer_name [list $x_min $y_min $x_max $y_max]
             if {$trunk} {
                 lappend boxes $patch
             }
@@ -164,23 +293,102 @@ foreach net [$block getNets] {
 
     # Spacing of the trunk rule around every held shape on its layers
     foreach box $boxes {
-        set name [lindex $box 0]
-        if {[dict exists $extra $name]} {
-            trunk_obstruct $block [$tech findLayer $name] $box [dict get $extra $name]
+        set layer_name [lindex $box 0]
+        if {[dict exists $extra $layer_name]} {
+            trunk_obstruct $block [$tech findLayer $layer_name] $box [dict get $extra $layer_name]
             incr obstructions
         }
     }
 
-    foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-    }
     odb::dbWire_destroy $wire
     $net setSpecial
     foreach iterm [$net getITerms] {
         $iterm setSpecial
     }
+    dict set held_nets $name $trunk
     incr held
     incr held_trunks $trunk
+}
+
+# ----------------------------------------------------------------------------
+# Held nets freed for access
+# ----------------------------------------------------------------------------
+# A pin with a free site is left alone. For a pin without one, the site with
+# the fewest blocking nets, all of them held signal nets that are not
+# trunks, is chosen, and those nets are routed again with their guides.
+# A pin that only a trunk or a supply blocks is reported, since no route can
+# clear it.
+set freed [dict create]
+set closed 0
+set stuck_pins {}
+foreach entry $site_pins {
+    lassign $entry iterm pin_sites
+    set best {}
+    set best_count -1
+    foreach index $pin_sites {
+        set nets {}
+        if {[dict exists $site_blockers $index]} {
+            set nets [dict keys [dict get $site_blockers $index]]
+        }
+        if {[llength $nets] == 0} {
+            set best_count 0
+            break
+        }
+        set fixed 0
+        foreach blocker $nets {
+            if {![dict exists $held_nets $blocker] || [dict get $held_nets $blocker]} {
+                set fixed 1
+            }
+        }
+        if {!$fixed && ($best_count < 0 || [llength $nets] < $best_count)} {
+            set best $nets
+            set best_count [llength $nets]
+        }
+    }
+    if {$best_count == 0} {
+        continue
+    }
+    incr closed
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$best_count < 0} {
+        lappend stuck_pins $pin
+        continue
+    }
+    foreach blocker $best {
+        dict lappend freed $blocker $pin
+    }
+}
+dict for {name pins} $freed {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    foreach iterm [$net getITerms] {
+        $iterm clearSpecial
+    }
+    dict unset held_nets $name
+    lappend routed $net
+    incr held -1
+    utl::info FLW 2113 "Freed $name for access to [join $pins {, }]."
+}
+utl::info FLW 2114 "[llength $site_pins] pins to route, [llength $sites] via sites, $closed pins without a\
+    free site; [dict size $freed] held nets freed, [llength $stuck_pins] pins blocked by trunks or supplies."
+if {[llength $stuck_pins] > 0} {
+    utl::warn FLW 2115 "Pins blocked by trunks or supplies only: [lrange $stuck_pins 0 19]"
+}
+
+dict for {name trunk} $held_nets {
+    foreach guide [[$block findNet $name] getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+}
+
+set unguided {}
+foreach net $routed {
+    if {[llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
+    }
 }
 utl::info FLW 2104 "Held $held nets ($held_trunks trunks), $shapes shapes, $obstructions trunk spacing\
     obstructions; [llength $routed] nets to route."
@@ -199,12 +407,10 @@ close $stream
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
-# The held wires leave some new pins no legal access, and the router then
-# spends its iterations on shorts that it cannot clear (ECO 1 on release
-# 1.0: 2,154 violations after the first iteration, still 1,035 after the
-# twelfth, at over a minute each). The route stops after
-# ECO1_ROUTE_ITERATIONS, and the rounds free the nets of what is left,
-# neighbours included, and route them again.
+# The route stops after ECO1_ROUTE_ITERATIONS, and the rounds free the nets
+# of what is left and route them again. With the blocking nets held, the
+# first route of ECO 1 on release 1.1 stopped at 1,075 violations; with them
+# freed, at 108.
 stamp route
 if {[llength $routed] > 0} {
     detailed_route -output_drc $report -droute_end_iter $::env(ECO1_ROUTE_ITERATIONS) -verbose 1
@@ -320,6 +526,9 @@ foreach net $routed {
     set copy [$target findNet $name]
     if {$copy eq "NULL" || [$copy isSpecial]} {
         utl::error FLW 2108 "Net $name is not a signal net of the target."
+    }
+    if {[dict exists $freed $name] && [$copy getWire] ne "NULL"} {
+        odb::dbWire_destroy [$copy getWire]
     }
     if {[$copy getWire] ne "NULL"} {
         utl::error FLW 2109 "Net $name has a wire in the target already."
