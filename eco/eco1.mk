@@ -137,13 +137,14 @@ endef
 
 # Rounds on the routed database $(1) with its router report $(2), each a
 # session that finds the nets to route and a held route of them, until a
-# round finds nothing to route. A round routes a few nets, so its
-# iterations are cheap. With five, the last rounds of the first trial on
-# release 1.1 stopped at 4 and 3 violations between nets of the same round
-# while the router was still improving (8, 8, 3). An antenna repair takes a
-# round of its own and another to check it.
-ECO1_ROUNDS ?= 1 2 3 4 5 6 7 8 9 10
-ECO1_ROUND_ITERATIONS ?= 20
+# round finds nothing to route. A round stops after the router's seventh
+# iteration (0 to 6), ahead of its first stubborn-tiles pass: on the first
+# round of ECO 1 that pass took 6.6 minutes (37 minutes of CPU) for 23 to
+# 18 violations, and a round of 20 iterations would have taken about 45.
+# The nets that are left go to the next round with their partners. An
+# antenna repair takes a round of its own and another to check it.
+ECO1_ROUNDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+ECO1_ROUND_ITERATIONS ?= 7
 define eco1_rounds
 	rm -f $(ECO1_REPORTS)/$(2).last; \
 	for round in $(ECO1_ROUNDS); do \

@@ -90,10 +90,6 @@ foreach inst [$block getInsts] {
     dict set release_insts [$inst getName] [[$inst getMaster] getName]
 }
 
-source $::env(FASTROUTE_TCL)
-source $::env(FLOW_DIR)/global_route_setup.tcl
-global_route -start_incremental
-
 # ----------------------------------------------------------------------------
 # Edit list
 # ----------------------------------------------------------------------------
@@ -368,11 +364,52 @@ proc pin_place {iterm places} {
     return {}
 }
 
-set places [dict create]
+# A new clock gate drives its registers with no buffer of its own, so the
+# gate and the new registers behind it go to the middle of the release
+# registers on its output. Placed by their data pins, bits 7:4 of
+# stage_drm_mode lay 140 um apart and broke the clock slew.
+set anchors [dict create]
+foreach inst $::eco_new {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set bank {}
+    foreach iterm [[$output getNet] getITerms] {
+        set cell [$iterm getInst]
+        if {$cell eq $inst || [$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        if {[dict exists $new_names [$cell getName]]} {
+            lappend bank $cell
+        } elseif {[$cell getPlacementStatus] in {PLACED LOCKED FIRM}} {
+            lassign [$cell getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        continue
+    }
+    set middle [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+    foreach cell [concat [list $inst] $bank] {
+        dict set anchors [$cell getName] $middle
+    }
+    utl::info FLW 2025 "Clock gate [$inst getName] and [llength $bank] new registers placed by its $count release registers."
+}
+
+set places $anchors
 set core [$block getCoreArea]
 for {set round 0} {$round < 30} {incr round} {
-    set next [dict create]
+    set next $anchors
     foreach inst $::eco_new {
+        if {[dict exists $anchors [$inst getName]]} {
+            continue
+        }
         set sum_x 0.0
         set sum_y 0.0
         set count 0
@@ -552,6 +589,59 @@ foreach tree $::eco_trees {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Buffers on the new nets
+# ----------------------------------------------------------------------------
+# The copied cones come without synthesis's buffers (a nand2_1 drove 47
+# loads over 140 x 80 um), and a repair after the route lengthened their
+# paths by chains of buf_1 on wires routed without them. The new and
+# rewired signal nets are buffered here, on the placement's estimate with a
+# margin, so the first route is made once with the buffers. Every other
+# net, the clock and tree nets included, is dont_touch.
+stamp buffers
+set pending [net_signatures $block]
+set tree_names [dict create]
+foreach name [dict values $::tree_nets] {
+    dict set tree_names $name 1
+}
+set held {}
+set open 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+        continue
+    }
+    set name [$net getName]
+    set rewired [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $pending $name]}]
+    if {$rewired && [$net getSigType] eq "SIGNAL" && ![is_trunk $net] && ![dict exists $tree_names $name]} {
+        incr open
+        continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+}
+utl::info FLW 2026 "$open nets open to the design repair."
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+foreach net $held {
+    $net setDoNotTouch 0
+}
+
+# Buffers and resized cells are legalized with the new cells
+set movable [dict create]
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $release_insts $name]} {
+        dict set movable $name 1
+    } elseif {[dict get $release_insts $name] ne [[$inst getMaster] getName]} {
+        dict set movable $name 1
+        incr resized
+    }
+}
+utl::info FLW 2027 "Design repair: [expr {[dict size $movable] - $resized - [dict size $new_names]}] cells added,\
+    $resized release cells resized."
+legalize_new $movable
+
+# ----------------------------------------------------------------------------
 # Wires of the touched nets
 # ----------------------------------------------------------------------------
 stamp wires
@@ -586,7 +676,11 @@ foreach inst [$block getInsts] {
 set removed_cells [expr {[dict size $release_insts] + $added_cells - [llength [$block getInsts]]}]
 utl::info FLW 2022 "ECO cells: $added_cells added, $removed_cells removed; wires removed on $touched nets."
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1.rpt
+# A whole global route makes the guides, since the resizer stopped with
+# RSZ-0074 inside an incremental one
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_DIR)/global_route_setup.tcl
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1.rpt
 
 # ----------------------------------------------------------------------------
 # Hand-off to the held route

@@ -8,9 +8,14 @@
 # the design repair always runs, with only the trunk nets dont_touch; the
 # timing repair runs with the trunk cells dont_touch, as in the flow. With
 # the incremental global route open the resizer stopped (RSZ-0074), so the
-# guides are made again by a whole global route. The new nets are estimated
-# from the placement, which read 0.09 ns better than sign-off in the trial,
-# so the setup margin is 0.15 ns.
+# guides are made again by a whole global route.
+#
+# The timing repair reads the placement's estimate. On it the first routed
+# ECO read +0.069 ns after the repair, and sign-off -0.602 ns. On that final
+# database the estimate read drm_build_wdata[43] at -0.24 ns where sign-off
+# read -0.60 ns; the global route's estimate read +0.10 ns, with the clock
+# tree's wires too short, so it was not taken. The setup margin of 0.45 ns
+# took in 86 endpoints there, 66 of them in drm_mapper.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(FLOW_DIR)/trunk_hold.tcl
@@ -79,8 +84,8 @@ foreach net $trunks {
         }
     }
 }
-repair_timing -setup -setup_margin 0.15 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+repair_timing -setup -setup_margin 0.45 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
 eco_slack "repaired"
 foreach inst $kept_tree {
     $inst setDoNotTouch 0
