@@ -604,6 +604,18 @@ finding, its fix and what covers it.
      - Low
      - Section 10.5 lists all 32 flops and the unit ports that change.
      - ``make eco1-size``: 32 registers added, 7,402 to 7,434 flops.
+   * - E5
+     - The ceiling of 2,050 rerouted nets in the ECO's sign-off
+       configuration was set from the 1,561 new and touched nets of the
+       size report. The sign-off also counts each net that the sweep
+       deletes, and the edits and the sweep alone reroute 2,754 nets on
+       release 1.1 (runs 49 and 50), so no layout can meet the goal.
+     - Medium
+     - Open. Either the edit list reuses release gates equal to cone gates,
+       which removes new and deleted nets together, or the ceiling is set
+       again from the size report counted as the sign-off counts. Neither
+       is done.
+     - The trial sign-off of run 49, ``nets_rerouted`` 3,332 against 2,050.
 
 The review also found these not compared by any case: the two dummy cells
 and the AFS symbol 39 of a frame of position 3, and the 16-QAM values of

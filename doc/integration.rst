@@ -9,9 +9,12 @@ Aoede-MOD integration notes
 ``aoede_mod`` is a flat hard macro in IHP SG13G2 with ten SRAM macros. It
 takes packets from the encoder on ``clk`` at its west edge and hands the
 composite to the upconverter on ``uc_clk`` at its east edge. Measured
-figures are from run 30 (``make signoff`` at 8ecbd4c) unless another run is
-named. Run 34, the ``make signoff`` of release 1.0 at 2378522, built the same
-database bit for bit, so every figure of run 30 holds for release 1.0.
+figures are from run 46 (the routed repair and views at 66d7a53 on run
+40's route) unless another run is named.
+Run 48, the ``make signoff`` of release 1.1 at 86e016d, built the same
+database bit for bit, so every figure of run 46 holds for release 1.1.
+Release 1.0 (run 34 at 2378522) had another outline, and of its figures
+only the views are kept here, in section 1.
 
 1 Hand-off views
 ================
@@ -41,14 +44,57 @@ sign-off compares them with the views of its own run.
    * - ``rule_compliance.rst``
      - Yield-rule compliance report of the routed block
 
-At release 1.0 the committed abstract and report were those of run 30,
-which run 34 wrote again byte for byte. From 084e077 they are those of run
-46, the routed repair of the flow of release 1.1 on run 40's route, which
-is not signed off and not released (runs 40 and 44 wrote the earlier
-ones); the die, pins and feed points of this document remain
-those of release 1.0 until 1.1 is named. The views of release 1.0 (run 34)
-are listed below with their sizes and SHA-256 sums. The GDS and SPEF of runs 30 and 33 differ from
-them only in their time stamps.
+The committed abstract and compliance report are those of run 46 from
+084e077, and the sign-off of run 48 found both equal to the views of its
+own build. The views of release 1.1 (run 48) are listed below with their
+sizes and their sums in ``SHA256SUMS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``aoede_mod.gds``
+     - 89,284,230
+     - ``335c8c94d037b1ce49c871db69224b390c58f212641f7ed99b6121fde6ff095a``
+   * - ``aoede_mod.lef``
+     - 70,669
+     - ``d6a594ed7bddeb4a65f5df0df84032f9fe99ac1e9b11d5cba4ffd41f4f3162c9``
+   * - ``aoede_mod_slow.lib``
+     - 76,091
+     - ``72bc3859f812d7234a034e690e2d0e8f3aebde7c828ed912824e41c8fbd8b8b5``
+   * - ``aoede_mod_typ.lib``
+     - 76,090
+     - ``10141ac35bc08b9c7ba56bccd92fa1b539be0778b2bb202ce3e50ac395f756be``
+   * - ``aoede_mod_fast.lib``
+     - 76,091
+     - ``ee70f8c57f63eb31c790d1de3a94d7071563eecc0c9c5e1634deaca66295c1c5``
+   * - ``aoede_mod.v``
+     - 9,201,554
+     - ``0cccde268cd41ef03a6f769df595ef815f031e1d6fc98b5d06bffe841efbcdfd``
+   * - ``aoede_mod.spef``
+     - 74,832,909
+     - ``787b23a7be91af5aed0818c434d654b40665c5675fa4640e9b9f0df213c0cb92``
+   * - ``func.sdc``
+     - 6,573
+     - ``cf0776abe4fcb2ae7ff97bf76a27214ddea22a0bce356af77b3e169948ce795a``
+   * - ``shift.sdc``
+     - 4,460
+     - ``955d92a707003c8669f0f02d4b38e5b34bd8768fbdf4a8d6642b782e3bdcf536``
+   * - ``rule_compliance.rst``
+     - 236,763
+     - ``5ebba5bea59620a6dc14c9bf660e4666680c7119613da362d41dd54ff596489a``
+
+The GDS and the SPEF carry the date and time at which they were written, so
+a rebuild of the same database gives other sums for these two files alone.
+The GDS and SPEF of run 46 differ from those of run 48 in this way only,
+as those of runs 30 and 33 differed from run 34's.
+
+The views of release 1.0 (run 34) are kept below as its history, with their
+sizes and SHA-256 sums. At release 1.0 the committed abstract and report
+were those of run 30, which run 34 wrote again byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -85,12 +131,12 @@ them only in their time stamps.
 2 Outline and pins
 ==================
 
-The die is exactly 3:2, 2923.20 × 1948.80 µm (5.697 mm²), with the core of
-2903.04 × 1935.36 µm at (10.08, 6.72) µm. The block uses Metal1 to
+The die is exactly 3:2, 2913.12 × 1942.08 µm (5.658 mm²), with the core of
+2887.20 × 1927.80 µm at (12.96, 7.14) µm. The block uses Metal1 to
 TopMetal1. Every signal pin is a Metal3 shape of 1.0 × 0.2 µm at the die
 edge on a pitch of 2.52 µm, each group from north to south, highest bit
-first. The pins of run 30 are listed below with the height of their centres,
-inputs unless marked (interface specification, section 2).
+first. The 95 signal pins of run 46 are listed below with the height of
+their centres, inputs unless marked (interface specification, section 2).
 
 .. list-table::
    :header-rows: 1
@@ -103,21 +149,21 @@ inputs unless marked (interface specification, section 2).
    * - Core clock and test, west
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``
      - ``clk``, async, static
-     - 1012.20 to 1039.92
+     - 1008.84 to 1036.56
    * - Ingress, west
      - ``in_valid``, ``in_first``, ``in_ready`` (out), ``in_req[4:0]`` (out),
        ``in_data[31:0]``
      - ``clk``
-     - 911.40 to 1009.68
+     - 908.04 to 1006.32
    * - Upconverter and egress, east
      - ``uc_clk``, ``uc_rst_n``, ``eg_valid`` (out), ``eg_i[15:0]`` (out),
        ``eg_q[15:0]`` (out)
      - ``uc_clk``, async
-     - 845.88 to 931.56
+     - 842.52 to 928.20
    * - Scan outputs, east
      - ``scan_out[7:0]`` (out)
      - ``clk``, bit 7 ``uc_clk``
-     - 825.72 to 843.36
+     - 822.36 to 840.00
 
 3 Clocks
 ========
@@ -129,7 +175,7 @@ at the root of the block's own tree, so the chip brings each clock on one
 net. Clock jitter must fit in the setup uncertainty of 3% of the period
 (0.292 ns, 0.916 ns) and the hold uncertainty of 0.05 ns.
 
-The tree of run 30 is given below, within the limits of 3.0 ns insertion,
+The tree of run 46 is given below, within the limits of 3.0 ns insertion,
 0.6 ns skew and 0.150 ns clock-pin slew. Insertion is the latest arrival at
 the 7,368 register and SRAM clock pins of ``clk`` (57 of ``uc_clk``) and
 skew their spread, on the flow's extraction scaled as sign-off scales it.
@@ -145,20 +191,20 @@ The mean arrival is the sign-off's, and the port budgets count from it.
      - Mean arrival ``clk`` / ``uc_clk`` (ns)
      - Clock-pin slew ``clk`` / ``uc_clk`` (ns)
    * - slow
-     - 2.116 / 0.540
-     - 0.723 / 0.218
-     - 1.841 / 0.621
-     - 0.106 / 0.051
+     - 2.105 / 0.414
+     - 0.738 / 0.223
+     - 1.837 / 0.641
+     - 0.103 / 0.050
    * - typical
-     - 1.383 / 0.362
-     - 0.462 / 0.140
-     - 1.202 / 0.398
-     - 0.067 / 0.032
+     - 1.383 / 0.278
+     - 0.474 / 0.142
+     - 1.200 / 0.412
+     - 0.064 / 0.032
    * - fast
-     - 0.969 / 0.259
-     - 0.317 / 0.093
-     - 0.843 / 0.274
-     - 0.043 / 0.022
+     - 0.975 / 0.205
+     - 0.327 / 0.094
+     - 0.843 / 0.285
+     - 0.042 / 0.022
 
 4 Port budgets
 ==============
@@ -204,7 +250,13 @@ The encoder must bring ``in_data``, ``in_first`` and ``in_valid`` to the
 pins within 3.9 ns of its edge and take ``in_ready`` and ``in_req`` with
 3.9 ns for wire and setup, and the upconverter has 13.7 ns for ``eg_*``.
 The chip's clock at the encoder and the upconverter must arrive with the
-block's mean arrival, or the difference comes out of the chip's share.
+block's mean arrival, or the difference comes out of the chip's share. In
+run 46 the port registers lie within 0.152 ns of the mean arrival on
+``clk`` and within 0.151 ns on ``uc_clk``, at the slow corner in ``func``.
+
+The constraints limit the transition on every net to 0.97 ns. The worst
+data transition of run 46 is 0.931 ns at the slow corner, on a scan-enable
+pin of the peak reducer's clock gates.
 
 5 Resets
 ========
@@ -248,7 +300,7 @@ Scan is full over eight chains, chain i from ``scan_in[i]`` to
 with ``test_mode`` and ``scan_en`` high. Chain 7 ends with the lockup latch
 ``scan_chain7_lockup`` (``sg13g2_dllrq_1``, open while ``clk`` is low) and
 every ``uc_clk`` flop, so ``scan_out[7]`` is timed on ``uc_clk``. The latch
-adds no shift cycle. The chains of run 30 are listed below.
+adds no shift cycle. The chains of run 46 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -267,17 +319,20 @@ adds no shift cycle. The chains of run 30 are listed below.
      - 924
      - 867 ``clk`` flops, lockup latch, 57 ``uc_clk`` flops
 
-The 7,402 flops load in 926 shift cycles, and the scan shift check of run 30
-passed on every chain of the final netlist at 40 ns. Only shift is timed,
-and the change of ``scan_en`` to capture is left to the tester's timing.
+The 7,402 flops load in 926 shift cycles, and the scan shift check of run 46
+passed on every chain of the netlist written from the final database at
+40 ns. Only shift is timed, and the change of ``scan_en`` to capture is left
+to the tester's timing.
 
 7 Power
 =======
 
-The supply pins are the block's TopMetal1 straps, 32 for VDD and 32 for VSS,
+The supply pins are the block's TopMetal1 straps, 31 for VDD and 32 for VSS,
 4.0 µm wide at a pitch of 91.2 µm per net. The first VSS strap is centred at
-x = 30.08 µm and the first VDD strap at x = 75.68 µm, and every strap runs
-from y = 6.50 µm to 1942.30 µm.
+x = 32.96 µm and the first VDD strap at x = 78.56 µm, and every strap runs
+from y = 6.92 µm to 1935.16 µm. The last VDD strap is centred at
+x = 2814.56 µm, because the next one would lie beyond the core's east edge
+at 2900.16 µm.
 
 The chip's TopMetal2 straps are taken to run east to west over the block,
 VDD and VSS alternating every 100 µm, with the first VDD strap 100 µm above
@@ -293,28 +348,28 @@ crossing with a block strap of the same net is one feed point, and
    * - Net
      - Chip straps, y (µm)
      - Points
-     - Run 30
+     - Run 46
    * - VDD
      - 9, 100 to 1700
-     - 288
-     - 320
+     - 279
+     - 279
    * - VSS
      - 9, 200 to 1800
      - 288
      - 288
 
-Run 30 used the points of the earlier die height of 1958.04 µm, with one
-more VDD row at 1,900 µm. Its static drop was 0.097% on VDD (1.16 mV) and
-0.102% on VSS (1.23 mV) at 1.20 V. The limit of 3% per rail is shared with
-the chip, since the drops add, so 2.903% and 2.898% are left to the chip's
-grid, package and supply. On the 288 points of the 3:2 die the drop was the
-same, 0.097% on VDD (runs 32, 33 and 34, the sign-off of run 30's database
-with the new points), since its worst point lies far from the dropped row. A chip
-grid with fewer straps needs a new IR-drop run.
+A chip VDD strap at 1,900 µm would lie 42 µm below the upper edge, so
+there is none. The static drop of run 46 on these points was 0.098% on VDD
+(1.18 mV) and 0.094% on VSS (1.12 mV) at 1.20 V, with ideal supplies at the
+points. The limit of 3% per rail is shared with the chip, since the drops
+add, so 2.902% and 2.906% are left to the chip's grid, package and supply.
+A chip grid with fewer straps needs a new IR-drop run.
 
-The power of run 30 was 34.29 mW at the typical corner, 15.11 mW of it in
+The power of run 46 was 34.62 mW at the typical corner, 15.15 mW of it in
 the clocks. It was computed with the activity of the testbench's workload
 case over 15.31 ms, with DAB and four DRM+ channels and peak reduction on.
+The activity comes from a simulation without cell delays, so glitch power
+is not included.
 
 8 Reserved tracks and TopMetal2
 ===============================
@@ -322,11 +377,14 @@ case over 15.31 ms, with DAB and four DRM+ channels and peak reduction on.
 One Metal5 track in four over the whole block belongs to the chip's routes.
 The tracks run east to west at y = 1.68 k µm from the die origin, every
 fourth track of the technology LEF's 0.42 µm Metal5 pitch, for k = 1 to
-1,159 (run 30). In the block each carries a routing blockage of the minimum
-width (0.20 µm) across the die, and the rule check of run 30 found no block
-shape on them. The abstract leaves every reserved track free of
-obstructions, with the minimum spacing on either side. TopMetal2 carries
-nothing of the block, and the abstract writer stops if the block draws on it.
+1,155 (run 46). In the block each carries a routing blockage of the minimum
+width (0.20 µm) across the die, and the rule check and the compliance report
+of run 46 found no block shape on them. The abstract leaves every reserved
+track free of obstructions, with the minimum spacing on either side, and
+run 46's abstract check found all 1,155 free for a 0.20 µm wire. TopMetal2
+carries nothing of the block, and the abstract writer stops if the block
+draws on it. In run 46 no signal or supply net is routed above TopMetal1,
+and the abstract has no shape on TopMetal2 or TopVia2.
 
 9 What the chip must provide
 ============================
@@ -383,9 +441,12 @@ the open items below (design review, section 6).
 11 Sign-off status
 ==================
 
-The block is not signed off. Run 34, the release run of 1.0, ended in
-SIGNOFF PASS with 30 checks passing in both modes, and the release bars of
-the sign-off passed as well. Three of the project's own checks end open on
-two misses, utilization in the frozen core and the clock trunk layers,
-which hold the block back. The open items are listed in
+The block is not signed off. Run 48, the release run of 1.1, ended in
+SIGNOFF PASS with 30 checks passing in both modes at every corner, with
+``--record``, and the release bars of the sign-off passed on its build.
+Of the project's own checks, the four-state run, the scan shift, the clock
+check, the utilization check and the abstract check passed. The rule
+check and the compliance report end open on the ``trunk_layers`` row
+alone, with 27 clock trunk segments off Metal4 and Metal5 and 32
+exceptions of the report. The open items are listed in
 ``signoff/pending`` and in the project README, section Status.

@@ -45,3 +45,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 47-eco1-held-route-trial,f9c7d95,ECO 1 held route on run 44's final database (trial; every other net held; 1168 cells added 1132 removed; rounds end with 5 router violations; about 2001 nets rerouted by own count),not read,not read,not read,not run,5 router; antennas not repaired,not measured
 45-clean-rebuild-views,1c2a23f,views of a clean make signoff (stopped before sign-off; abstract compliance report and netlist equal to run 44's byte for byte; GDS geometry equal),not read,not read,not read,not read,not read,not measured
 46-routed-repair-output-copies,084e077,6_final and sign-off (route-eco and views at 66d7a53 on run 40's route; copies on the buffer's output net; SIGNOFF PASS 31 checks; own checks pass but rules and compliance open on trunk_layers),+0.280,0.000,+0.051,not run,0 router; 0 DRC; LVS clean,1205455
+48-release11-signoff,86e016d,make signoff from a clean clone (release 1.1; final database equal to run 46's; SIGNOFF PASS 30 checks with --record; own checks pass but rules and compliance open on trunk_layers),+0.280,0.000,+0.051,0 overflow,0 router; 0 DRC; LVS clean,1205455
+49-eco1-pin-access-trial,14212d2,ECO 1 stage on run 46's final database (trial; two round loops resumed by hand; 0 router violations; 1384 cells added 1132 removed; trial sign-off FAIL on slack clocks goals),-0.602,-13.39,+0.057,not run,0 router; DRC not run,not measured
+50-eco1-buffered-cones-trial,6256bae,ECO 1 stage with the new nets buffered before the route (stopped in the placement rounds at 1 violation; 1408 cells added 1132 removed; repair finish and sign-off not run),not read,not read,not read,not run,1 router; not finished,not measured

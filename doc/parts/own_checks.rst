@@ -245,11 +245,11 @@ failing with a changed figure and with its row removed.
 ------------
 
 The results of the own checks are given in the table below. They come from
-run 34, the ``make signoff RUN=34`` of commit 2378522 in a fresh clone, on
-the final database (``6_final.odb``) and its extraction by the flow, except
-where the table names another input. Run 34 built the database of run 30
-again bit for bit, and each figure equals run 30's. Earlier results are kept in their run
-records.
+run 48, the ``make signoff RUN=48`` of commit 86e016d (release 1.1) in a
+fresh clone, on the final database (``6_final.odb``) and its extraction by
+the flow, except where the table names another input. Run 48 built the
+database of run 46 again bit for bit. Earlier results, release 1.0's
+among them, are kept in their run records.
 
 .. list-table::
    :header-rows: 1
@@ -266,34 +266,34 @@ records.
      - Pass; the planted faults in chains 3 and 5 caught
    * - Clocks, slow corner
      - ``6_final.odb`` and ``6_final.spef`` scaled by 1.12
-     - Pass: ``clk`` 2.116 ns of insertion, 0.540 ns of skew, slew at most
-       0.106 ns; ``uc_clk`` 0.723 and 0.218 ns; every SRAM ahead of its
-       read registers by 0.115 ns or more
+     - Pass: ``clk`` 2.105 ns of insertion, 0.414 ns of skew, slew at most
+       0.103 ns; ``uc_clk`` 0.738 and 0.223 ns; every SRAM ahead of its
+       read registers by 0.135 ns or more
    * - Clocks, typical corner
      - ``6_final.spef``
-     - Pass: ``clk`` 1.383 and 0.362 ns, slew at most 0.067 ns; SRAM leads
-       0.069 ns or more
+     - Pass: ``clk`` 1.383 and 0.278 ns, slew at most 0.064 ns; SRAM leads
+       0.093 ns or more
    * - Clocks, fast corner
      - ``6_final.spef`` scaled by 0.88
-     - Pass: ``clk`` 0.969 and 0.259 ns; SRAM leads 0.044 ns or more
+     - Pass: ``clk`` 0.975 and 0.205 ns; SRAM leads 0.060 ns or more
    * - Clocks, planted load
      - 5 pF on the root net, fast corner
-     - Caught, ``clk`` insertion 3.610 ns
+     - Caught, ``clk`` insertion 3.615 ns
    * - Utilization before padding
      - ``3_3_place_gp.odb``
-     - Open: 55.39% (1.025 mm² of cells, 2.087 mm² of macros, 5.618 mm² of
-       core), outside 56 ± 0.5% and listed; outline, offsets and die ratio
-       pass; the planted faults, a changed figure and a removed row caught
+     - Pass: 55.91% (1.025 mm² of cells, 2.087 mm² of macros, 5.566 mm² of
+       core) within 56 ± 0.5%; outline, offsets and die ratio pass; the
+       planted faults caught
    * - Rules
      - ``6_final.odb``
-     - Open: trunk layers 67 segments over 10 µm, listed; trunk rule, routing and
-       width, padding, reserved blockages and reserved tracks 0; the planted
-       faults caught
+     - Open: trunk layers 27 segments beyond 3.78 µm, listed; trunk rule,
+       routing and width, padding, reserved blockages and reserved tracks
+       0; the planted faults caught
    * - Rule compliance
      - ``6_final.odb``
-     - Open: 1,028 trunk segments beyond 3.78 µm, listed; padding 0, reserved
-       tracks 0; each planted fault adds one exception
+     - Open: 32 trunk exceptions beyond 3.78 µm, listed; trunk spacing 0,
+       padding 0, reserved tracks 0; each planted fault adds one exception
    * - Abstract
      - LEF written from ``6_final.odb``
-     - Pass: die size, 97 pins, 1,159 reserved tracks free, TopMetal2
+     - Pass: die size, 97 pins, 1,155 reserved tracks free, TopMetal2
        empty; the five planted abstracts fail their items
