@@ -611,11 +611,18 @@ finding, its fix and what covers it.
        deletes, and the edits and the sweep alone reroute 2,754 nets on
        release 1.1 (runs 49 and 50), so no layout can meet the goal.
      - Medium
-     - Open. Either the edit list reuses release gates equal to cone gates,
-       which removes new and deleted nets together, or the ceiling is set
-       again from the size report counted as the sign-off counts. Neither
-       is done.
+     - Both. The comparison (``eco/eco1_diff.py``) now also offers the
+       nets of the swept cones to the patch: a patched net equal to one of
+       them, driven by a cell that the release's final netlist still holds
+       with the same function, reuses it, and that cell's cone stays. 202
+       release cells stay so, the copy falls from 1,139 to 942 logic cells
+       and the sweep from 952 to 750. The ceilings are set again from that
+       size report, each with the 30% of the first: cells added
+       974 x 1.3, at most 1,300; nets rerouted counted as the sign-off
+       counts them, 974 new + 750 deleted + 445 with new pins = 2,169,
+       x 1.3, at most 2,850.
      - The trial sign-off of run 49, ``nets_rerouted`` 3,332 against 2,050.
+       The ECO's sign-off judges both goals.
 
 The review also found these not compared by any case: the two dummy cells
 and the AFS symbol 39 of a frame of position 3, and the 16-QAM values of

@@ -94,9 +94,11 @@ eco1-synth: eco1-rtl $(SDC_FILE)
 # ----------------------------------------------------------------------------
 # Size of the change
 # ----------------------------------------------------------------------------
+# Measured on the release's layout: a swept release cell whose net the patch
+# can read stays only if the final netlist still holds it
 eco1-size:
 	python3 eco/eco1_diff.py --frozen $(ECO1_FROZEN) --patched $(ECO1_RESULTS)/1_2_yosys.v \
-	    --liberty $(ECO1_LIBS) > $(ECO1_REPORTS)/eco1_size.txt \
+	    --liberty $(ECO1_LIBS) --database $(ECO1_RELEASE)/6_final.v > $(ECO1_REPORTS)/eco1_size.txt \
 	    || { cat $(ECO1_REPORTS)/eco1_size.txt; exit 1; }
 	cat $(ECO1_REPORTS)/eco1_size.txt
 
@@ -177,7 +179,8 @@ eco1-place:
 	cp $(ECO1_RELEASE)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc
 	cp $(ECO1_RELEASE)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
 	python3 eco/eco1_edits.py --frozen $(ECO1_FROZEN) --patched $(ECO1_RESULTS)/1_2_yosys.v \
-	    --liberty $(ECO1_LIBS) --out $(ECO1_RESULTS)/eco1_edits.tcl | tee $(ECO1_REPORTS)/eco1_edits.txt
+	    --liberty $(ECO1_LIBS) --database $(ECO1_RELEASE)/6_final.v \
+	    --out $(ECO1_RESULTS)/eco1_edits.tcl | tee $(ECO1_REPORTS)/eco1_edits.txt
 	$(ECO1_RUN) ECO1_START_ODB=../base/6_final.odb ECO1_START_SDC=../base/6_final.sdc \
 	    ECO1_EDITS=$(ECO1_RESULTS)/eco1_edits.tcl ECO1_HANDOFF=6_eco1_edit \
 	    RUN_SCRIPT=$(CURDIR)/eco/eco1_layout.tcl RUN_LOG_NAME_STEM=6_eco1 run

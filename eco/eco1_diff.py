@@ -640,7 +640,7 @@ def substitute(netlist, register_key, order, round_number, cut, word_value, word
     return [value(net) for net in endpoints]
 
 
-def compare(frozen, patched, pairs, abc):
+def compare(frozen, patched, pairs, abc, revive=False, present=lambda cell: True):
     keys = [{}, {}]
     for number, (first, second) in enumerate(sorted(pairs.items())):
         keys[0][first] = keys[1][second] = ("pair", number)
@@ -696,6 +696,16 @@ def compare(frozen, patched, pairs, abc):
         if driver[0] == "in":
             existing.setdefault(values[0](net), net)
 
+    # Nets of the swept logic may serve the patch too: a patched net equal to
+    # one of them reuses it, and that net's cone is kept. Live nets come
+    # first. Only cells that the release's database still holds under their
+    # netlist name (present) can be kept.
+    if revive:
+        for cell in frozen.topological:
+            if cell in swept and present(cell):
+                for _, net in frozen.cell_outputs[cell]:
+                    existing.setdefault(values[0](net), net)
+
     # Patch cones of the changed and added endpoints. Clock and reset pins
     # always join an existing net when one has the same function.
     exists = lambda net: values[1](net) in existing
@@ -713,6 +723,20 @@ def compare(frozen, patched, pairs, abc):
     full = cone(patched, every_root)
     reused = cone(patched, every_root, stop=exists)
     groups = {g: len(cone(patched, nets, stop=exists)) for g, nets in roots.items()}
+
+    # Swept cells that the patch reads stay, with their own cones
+    referenced = set()
+    for cell in reused | registers["added"]:
+        for _, net in patched.cell_inputs[cell]:
+            source = patched.source(net)
+            if patched.logic_driver(source) not in reused and exists(source):
+                referenced.add(existing[values[1](source)])
+    for key, (old, new) in changed.items():
+        if new is not None and exists(new[1]):
+            referenced.add(existing[values[1](new[1])])
+    revived = cone(frozen, referenced) & swept
+    live |= revived
+    swept -= revived
 
     # Nets of the reduced patch: its new outputs, the existing nets that it
     # reads, and the frozen nets that lose a pin to a swept cell or a rewired
@@ -746,10 +770,33 @@ def compare(frozen, patched, pairs, abc):
         "full": full,
         "reused": reused,
         "swept": swept,
+        "live": live,
+        "revived": revived,
         "new_nets": new_nets,
         "touched": touched,
         "deleted": deleted,
     }
+
+
+# Cells of a placed and routed netlist by name and function: the driver of a
+# swept net can be kept only when the database still has it, perhaps in
+# another drive strength
+def database_cells(path):
+    cells = {}
+    if path is None:
+        return None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\(", line)
+            if match:
+                cells[match.group(2)] = re.sub(r"_\d+$", "", match.group(1))
+    return cells
+
+
+def presence(netlist, cells):
+    if cells is None:
+        return lambda cell: True
+    return lambda cell: cells.get(cell) == re.sub(r"_\d+$", "", netlist.cells[cell][0])
 
 
 # ----------------------------------------------------------------------------
@@ -776,6 +823,8 @@ def main():
     parser.add_argument("--patched", required=True, help="netlist of the patched RTL")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of every cell")
     parser.add_argument("--abc", default="yosys-abc", help="ABC executable")
+    parser.add_argument("--database", help="final netlist of the release; with it, swept cells that the "
+                        "patch can read are kept")
     args = parser.parse_args()
 
     library = Library()
@@ -784,7 +833,9 @@ def main():
     library.finish()
     frozen = Netlist(args.frozen, library)
     patched = Netlist(args.patched, library)
-    result = compare(frozen, patched, correspond(frozen, patched), args.abc)
+    cells = database_cells(args.database)
+    result = compare(frozen, patched, correspond(frozen, patched), args.abc,
+                     revive=cells is not None, present=presence(frozen, cells))
     registers = result["registers"]
     changed = result["changed"]
 
@@ -810,6 +861,7 @@ def main():
         ("Logic cells of the changed cones, copied whole", len(result["full"])),
         ("Logic cells added, existing nets reused", len(result["reused"])),
         ("Logic cells swept", len(result["swept"])),
+        ("Logic cells of the changed cones kept for the patch", len(result["revived"])),
         ("New nets", len(result["new_nets"])),
         ("Existing nets that gain or lose a pin", len(result["touched"])),
         ("Nets rerouted (new and touched)", len(result["new_nets"]) + len(result["touched"])),

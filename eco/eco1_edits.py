@@ -78,9 +78,7 @@ class Edits:
         for cell, kind in frozen.kind.items():
             if kind == "flop" and cell not in keys:
                 keys[cell] = ("only", 0, cell)
-        changed = self.result["changed"]
-        points = diff.endpoints(frozen, keys)
-        live = diff.cone(frozen, [v[1] for k, v in points.items() if k not in changed])
+        live = self.result["live"]
         self.existing = collections.defaultdict(list)
         for cell in frozen.topological:
             if cell in live:
@@ -285,6 +283,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of every cell")
     parser.add_argument("--abc", default="yosys-abc", help="ABC executable")
     parser.add_argument("--out", required=True, help="edit list to write")
+    parser.add_argument("--database", help="final netlist of the release; with it, swept cells that the "
+                        "patch can read are kept")
     args = parser.parse_args()
 
     library = diff.Library()
@@ -295,7 +295,9 @@ def main():
     patched = diff.Netlist(args.patched, library)
     classes = Classes()
     diff.net_classes = classes
-    result = diff.compare(frozen, patched, diff.correspond(frozen, patched), args.abc)
+    cells = diff.database_cells(args.database)
+    result = diff.compare(frozen, patched, diff.correspond(frozen, patched), args.abc,
+                          revive=cells is not None, present=diff.presence(frozen, cells))
     if result["open"]:
         raise SystemExit("FAIL %d endpoints left open by cec" % len(result["open"]))
     if result["registers"]["removed"]:
@@ -312,6 +314,8 @@ def main():
     print("%-44s %8d" % ("Registers added", len(edits.added)))
     print("%-44s %8d" % ("New nets", len(edits.net_names)))
     print("%-44s %8d" % ("Changed endpoints", len(result["changed"])))
+    print("%-44s %8d" % ("Release cells swept", len(result["swept"])))
+    print("%-44s %8d" % ("Release cells of changed cones kept", len(result["revived"])))
     print("Release gates with a new enable: %s" % (", ".join(sorted(edits.mapped_gates.values())) or "none"))
     print("Gates added: %s" % (", ".join(edits.cell_names[g] for g in edits.gates if g not in edits.mapped_gates)
                                or "none"))

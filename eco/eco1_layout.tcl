@@ -589,6 +589,49 @@ foreach tree $::eco_trees {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Buffer behind a new clock gate
+# ----------------------------------------------------------------------------
+# As the release's flow does for each gate with more than one load
+# (flow/cts_setup.tcl), a sg13g2_buf_8 beside the gate drives its registers:
+# sg13g2_slgcp_1 alone drove the 8 registers of stage_drm_mode at 284 ps
+# against the clock-pin slew limit of 150 ps (run 49). The buffer takes the
+# gate's name with _buf and the number that insert_buffer appends, which the
+# ECO's frozen clock tree lists as eco1_stage_drm_mode_gate_buf*.
+set site_gap [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+set gate_buffers 0
+foreach inst $::eco_new {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set net [$output getNet]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads < 2} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {$x + [[$inst getMaster] getWidth] + $site_gap}]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name "[$inst getName]_buf" -net_name "[$inst getName]_net"]
+    set buffer [sta::sta_to_db_inst $buffer]
+    $buffer setSourceType NETLIST
+    lappend ::eco_new $buffer
+    dict set new_names [$buffer getName] 1
+    dict set places [$buffer getName] [$buffer getLocation]
+    incr gate_buffers
+    utl::info FLW 2028 "Clock gate [$inst getName]: [$buffer getName] drives its $loads registers."
+}
+if {$gate_buffers > 0} {
+    legalize_new $new_names
+}
+
+# ----------------------------------------------------------------------------
 # Buffers on the new nets
 # ----------------------------------------------------------------------------
 # The copied cones come without synthesis's buffers (a nand2_1 drove 47

@@ -158,8 +158,9 @@ extra_rules = false
 # drm_mapper, whose enables change. The ECO keeps them and drives only their
 # GATE pins anew, which the clock tree comparison does not follow, so they
 # are not listed. The stage_drm_mode bank grows to 8 bits and gets a gate of
-# its own, which the ECO names eco1_stage_drm_mode_gate. Every name below
-# must match a change, or the check fails.
+# its own, which the ECO names eco1_stage_drm_mode_gate, with a buffer
+# behind it as the release has behind every gate with more than one load.
+# Every name below must match a change, or the check fails.
 [frozen]
 start  = "$release/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
@@ -173,22 +174,27 @@ except = [
     "u_ingress.drm_frame_position*",
     "u_ingress.stage_drm_mode*",
     "eco1_stage_drm_mode_gate",
+    "eco1_stage_drm_mode_gate_buf*",
 ]
-reason = "The SDC_MODE field and the frame position count of the specification add 32 flops to the clock tree: bits 7:4 of act_drm_mode, cfg_drm_mode and stage_drm_mode, position_expected, position_valid and drm_frame_position. Bits 3:0 of stage_drm_mode move to the new clock gate of their 8-bit bank."
+reason = "The SDC_MODE field and the frame position count of the specification add 32 flops to the clock tree: bits 7:4 of act_drm_mode, cfg_drm_mode and stage_drm_mode, position_expected, position_valid and drm_frame_position. Bits 3:0 of stage_drm_mode move to the new clock gate of their 8-bit bank, whose sg13g2_buf_8 drives the 8 registers."
 
 # ----------------------------------------------------------------------------
 # Size of the change
 # ----------------------------------------------------------------------------
-# Cone copy of the patched netlist into release 1.1: 1,139 logic cells and
-# 32 flops added, 1,561 nets new or touched, each with 30% for repair
-# buffers and a new synthesis
+# From make eco1-size (eco/eco1_diff.py with the release's final netlist),
+# each with 30% for repair buffers and a new synthesis, rounded up to 50:
+# - cells added: 942 logic cells and 32 flops, 974 x 1.3 = 1,266;
+# - nets rerouted, counted as the sign-off counts them (new, deleted, and
+#   kept with new pins): 974 new, 750 deleted and 445 that gain or lose a
+#   pin, 2,169 x 1.3 = 2,820. The first ceiling, 2,050, left out the
+#   deleted nets (design review, finding E5).
 [[goal]]
 figure = "cells_added"
-max    = 1550
+max    = 1300
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2050
+max    = 2850
 
 # ----------------------------------------------------------------------------
 # Planted faults of the own checks
