@@ -280,9 +280,10 @@ clocks:
 
 # Utilization before padding and repair, read after global placement, with
 # its planted faults
+PLACED_GP_ODB ?= $(RESULTS_DIR)/3_3_place_gp.odb
 utilization:
-	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(RESULTS_DIR)/3_3_place_gp.odb --flow flow
-	tests/floorplan/check_floorplan_negative.sh $(RESULTS_DIR)/3_3_place_gp.odb
+	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(PLACED_GP_ODB) --flow flow
+	tests/floorplan/check_floorplan_negative.sh $(PLACED_GP_ODB)
 
 # Yield rules on the routed database: clock trunks, padding and reserved
 # tracks, each with zero exceptions; the planted run must fail all three

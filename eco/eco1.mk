@@ -228,6 +228,21 @@ eco1-signoff-repair:
 	$(call eco1_repair,$(ECO1_SIGNOFF_SPEF_DIR))
 	$(MAKE) --no-print-directory eco1-finish
 
+# The project's own checks on the ECO's final database, in a checkout of
+# their own (they write build/checks): the four-state run of the patched RTL
+# and netlist, the scan shift of the release's chains, which the ECO keeps,
+# the clocks, rules, compliance and abstract checks. Utilization before
+# padding is read on the release's global placement, since the ECO keeps
+# the outline and places no cell but its own.
+.PHONY: eco1-own-checks
+eco1-own-checks:
+	test -f $(ECO1_RESULTS)/6_final.odb -a -f $(ECO1_RESULTS)/6_final.spef
+	mkdir -p $(ECO1_REPORTS)
+	cp $(WORK_HOME)/reports/ihp-sg13g2/aoede_mod/base/scan_chains.txt $(ECO1_REPORTS)/scan_chains.txt
+	NETLIST=$(ECO1_RESULTS)/1_2_yosys.v FOUR_STATE_DESIGN=$(ECO1_DIR)/design.json \
+	    $(MAKE) --no-print-directory own-checks RESULTS_DIR=$(ECO1_RESULTS) REPORTS_DIR=$(ECO1_REPORTS) \
+	    PLACED_GP_ODB=$(ECO1_RELEASE)/3_3_place_gp.odb
+
 # From a clean checkout: the release, then the ECO on it
 eco1:
 	$(MAKE) --no-print-directory layout

@@ -6,16 +6,18 @@
 # ECO_SPEF_DIR. The copied cones come without synthesis buffers, and nets of
 # 50 loads broke slew and capacitance (setup -5.6 ns in the ECO 1 trial), so
 # the design repair always runs, with only the trunk nets dont_touch; the
-# timing repair runs with the trunk cells dont_touch, as in the flow. With
-# the incremental global route open the resizer stopped (RSZ-0074), so the
-# guides are made again by a whole global route.
+# timing repair runs with the trunk cells dont_touch, as in the flow. The
+# design repair runs before the incremental global route opens, since inside
+# one the resizer stopped (RSZ-0074), and the guides are made again by a
+# whole global route at the end.
 #
-# The timing repair reads the placement's estimate. On it the first routed
-# ECO read +0.069 ns after the repair, and sign-off -0.602 ns. On that final
-# database the estimate read drm_build_wdata[43] at -0.24 ns where sign-off
-# read -0.60 ns; the global route's estimate read +0.10 ns, with the clock
-# tree's wires too short, so it was not taken. The setup margin of 0.45 ns
-# took in 86 endpoints there, 66 of them in drm_mapper.
+# The timing repair reads the placement's estimate on the nets it changes.
+# On it the first routed ECO read +0.069 ns after the repair, and sign-off
+# -0.602 ns. On that final database the estimate read drm_build_wdata[43]
+# at -0.24 ns where sign-off read -0.60 ns; the global route's estimate read
+# +0.10 ns, with the clock tree's wires too short, so it was not taken. On
+# the routed ECO of run 52 the worst path read -2.643 ns on the estimate
+# and -3.252 ns extracted, so the setup margin is 0.6 ns.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(FLOW_DIR)/trunk_hold.tcl
@@ -84,7 +86,13 @@ foreach net $trunks {
         }
     }
 }
-repair_timing -setup -setup_margin 0.45 -repair_tns 100
+# The timing repair runs inside an incremental global route: outside one,
+# its first resize stopped with a segmentation fault in the global
+# router's callback (run 52).
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_DIR)/global_route_setup.tcl
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.6 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 eco_slack "repaired"
 foreach inst $kept_tree {
@@ -108,6 +116,7 @@ foreach inst $locked {
 if {[catch {check_placement -verbose} message]} {
     utl::warn FLW 2053 "Placement check after the repair: $message"
 }
+global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Wires of the touched nets

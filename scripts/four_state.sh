@@ -12,6 +12,8 @@ export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 
 work=build/checks/four_state
 netlist=${NETLIST:-build/flow/results/ihp-sg13g2/aoede_mod/base/1_2_yosys.v}
+# FOUR_STATE_DESIGN names another design.json for the RTL run (the ECO's
+# patched copy); the planted fault is always made in a copy of rtl/
 bench=tests/four_state/four_state_tb.sv
 parts=("$@")
 ((${#parts[@]})) || parts=(rtl netlist negative)
@@ -55,8 +57,8 @@ elaborate() {
     local source_root=$1 out=$2
     local files
     files=$(python3 - "$source_root" <<'PYTHON'
-import json, sys
-design = json.load(open("design.json"))
+import json, os, sys
+design = json.load(open(os.environ.get("FOUR_STATE_DESIGN", "design.json")))
 words = [f"-I{sys.argv[1]}/{path}" for path in design.get("inc") or []]
 defines = design.get("defines") or []
 if isinstance(defines, dict):
@@ -155,7 +157,7 @@ run_negative() {
         echo "FAIL  negative: the reset of u_egress.running was not found"
         return 1
     fi
-    if ! elaborate "$copy" "$copy/rtl_flat.v"; then
+    if ! FOUR_STATE_DESIGN=design.json elaborate "$copy" "$copy/rtl_flat.v"; then
         echo "FAIL  negative: Yosys could not read the RTL copy"
         return 1
     fi
