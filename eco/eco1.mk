@@ -243,6 +243,16 @@ eco1-own-checks:
 	    $(MAKE) --no-print-directory own-checks RESULTS_DIR=$(ECO1_RESULTS) REPORTS_DIR=$(ECO1_REPORTS) \
 	    PLACED_GP_ODB=$(ECO1_RELEASE)/3_3_place_gp.odb
 
+# Views of the ECO for the chip, written as make handoff writes them for the
+# release, into build/handoff/eco1. The compliance report names the run
+# given (RUN=N) and the last commit that changed the ECO's sources.
+.PHONY: eco1-handoff
+eco1-handoff:
+	@test -n "$(RUN)" || { echo "HANDOFF FAIL: give the run number, make eco1-handoff RUN=N"; exit 1; }
+	$(MAKE) --no-print-directory handoff RUN=$(RUN) FLOW_VARIANT=$(ECO1_VARIANT) \
+	    HANDOFF_DIR=build/handoff/$(ECO1_VARIANT) \
+	    COMPLIANCE_COMMIT=$$(git log -1 --format=%h -- eco rtl constraints flow design.json)
+
 # From a clean checkout: the release, then the ECO on it
 eco1:
 	$(MAKE) --no-print-directory layout

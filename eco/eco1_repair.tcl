@@ -88,11 +88,14 @@ foreach net $trunks {
 }
 # The timing repair runs inside an incremental global route: outside one,
 # its first resize stopped with a segmentation fault in the global
-# router's callback (run 52).
+# router's callback (run 52). Inside one, rebuffering stopped with RSZ-0074
+# (a buffer tree built from global routes that reached 1 of 6 pins), so the
+# setup repair sizes, swaps pins, removes, clones and splits, and buffers
+# no path.
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR)/global_route_setup.tcl
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.6 -repair_tns 100
+repair_timing -setup -setup_margin 0.6 -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.05
 eco_slack "repaired"
 foreach inst $kept_tree {
