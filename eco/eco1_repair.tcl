@@ -88,14 +88,22 @@ foreach net $trunks {
 }
 # The timing repair runs inside an incremental global route: outside one,
 # its first resize stopped with a segmentation fault in the global
-# router's callback (run 52). Inside one, rebuffering stopped with RSZ-0074
-# (a buffer tree built from global routes that reached 1 of 6 pins), so the
-# setup repair sizes, swaps pins, removes, clones and splits, and buffers
-# no path.
+# router's callback (run 52). Started from the guides of the held routes, it
+# stopped with RSZ-0074 (a net's global route reached 1 of its 6 pins), so
+# the guides are cleared and the incremental route starts from a global
+# route of every net. As in the flow's routed repair (flow/signoff_eco.tcl),
+# the nets that the timing repair changes are estimated from that route and
+# the others keep their extracted values. Buffer removal stopped there with
+# RSZ-0074 as well, on a net of the ECO's own buffers, so the setup repair
+# sizes, swaps pins and clones gates, and inserts or removes no buffer.
+foreach net [$block getNets] {
+    $net clearGuides
+}
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR)/global_route_setup.tcl
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.6 -repair_tns 100 -skip_buffering
+est::set_parasitics_src detailed_routing
+repair_timing -setup -setup_margin 0.6 -repair_tns 100 -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 eco_slack "repaired"
 foreach inst $kept_tree {
