@@ -88,17 +88,15 @@ foreach net $trunks {
 }
 # The timing repair runs inside an incremental global route: outside one,
 # its first resize stopped with a segmentation fault in the global
-# router's callback (run 52). Started from the guides of the held routes, it
-# stopped with RSZ-0074 (a net's global route reached 1 of its 6 pins), so
-# the guides are cleared and the incremental route starts from a global
-# route of every net. As in the flow's routed repair (flow/signoff_eco.tcl),
-# the nets that the timing repair changes are estimated from that route and
-# the others keep their extracted values. Buffer removal stopped there with
-# RSZ-0074 as well, on a net of the ECO's own buffers, so the setup repair
-# sizes, swaps pins and clones gates, and inserts or removes no buffer.
-foreach net [$block getNets] {
-    $net clearGuides
-}
+# router's callback (run 52). Inside one, rebuffering and buffer removal
+# stopped with RSZ-0074 (a net of the ECO's own buffers whose global route
+# reached 1 of its 6 pins), also with the guides cleared and every net
+# routed again, so the setup repair sizes, swaps pins and clones gates, and
+# inserts or removes no buffer. As in the flow's routed repair
+# (flow/signoff_eco.tcl), the nets that it changes are estimated from the
+# incremental route and the others keep their extracted values. With the
+# guides cleared, the held route then found 24 nets without guides, so the
+# guides of the held routes stay.
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR)/global_route_setup.tcl
 global_route -start_incremental
