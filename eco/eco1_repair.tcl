@@ -17,7 +17,10 @@
 # at -0.24 ns where sign-off read -0.60 ns; the global route's estimate read
 # +0.10 ns, with the clock tree's wires too short, so it was not taken. On
 # the routed ECO of run 52 the worst path read -2.643 ns on the estimate
-# and -3.252 ns extracted, so the setup margin is 0.6 ns.
+# and -3.252 ns extracted, so the first repair's setup margin is 0.6 ns
+# (ECO1_SETUP_MARGIN). After it the estimate read +0.601 ns and the
+# extraction of the rerouted nets -0.083 ns, so a second repair follows on
+# the new extraction, with a margin of 0.3 ns over fewer changed nets.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(FLOW_DIR)/trunk_hold.tcl
@@ -101,7 +104,7 @@ source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR)/global_route_setup.tcl
 global_route -start_incremental
 est::set_parasitics_src detailed_routing
-repair_timing -setup -setup_margin 0.6 -repair_tns 100 -skip_buffering -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 eco_slack "repaired"
 foreach inst $kept_tree {
