@@ -589,45 +589,80 @@ foreach tree $::eco_trees {
 global_connect
 
 # ----------------------------------------------------------------------------
-# Buffer behind a new clock gate
+# Copy of a new clock gate
 # ----------------------------------------------------------------------------
-# As the release's flow does for each gate with more than one load
-# (flow/cts_setup.tcl), a sg13g2_buf_8 beside the gate drives its registers:
 # sg13g2_slgcp_1 alone drove the 8 registers of stage_drm_mode at 284 ps
-# against the clock-pin slew limit of 150 ps (run 49). The buffer takes the
-# gate's name with _buf and the number that insert_buffer appends, which the
-# ECO's frozen clock tree lists as eco1_stage_drm_mode_gate_buf*.
-set site_gap [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
-set gate_buffers 0
+# against the clock-pin slew limit of 150 ps (run 49). A sg13g2_buf_8 behind
+# the gate, as the release's flow puts one behind each gate with more than
+# one load, made the net between gate and buffer a clock trunk, which the
+# release routes first on Metal4 and Metal5 under the trunk rule and the
+# ECO's held route does not (run 52: one trunk without the rule, 5 um on
+# Metal3). So a gate with more than four registers gets a copy with the
+# same inputs, named with _1, and each drives the half of the registers on
+# its side. The copy's tree pins join branches as the gate's did.
+set gate_copies 0
 foreach inst $::eco_new {
     set output [$inst findITerm GCLK]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
         continue
     }
-    set net [$output getNet]
-    set loads 0
-    foreach iterm [$net getITerms] {
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
         if {[$iterm isInputSignal]} {
-            incr loads
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
         }
     }
-    if {$loads < 2} {
+    if {[llength $loads] <= 4} {
         continue
     }
-    lassign [$inst getLocation] x y
-    set x [expr {$x + [[$inst getMaster] getWidth] + $site_gap}]
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name "[$inst getName]_buf" -net_name "[$inst getName]_net"]
-    set buffer [sta::sta_to_db_inst $buffer]
-    $buffer setSourceType NETLIST
-    lappend ::eco_new $buffer
-    dict set new_names [$buffer getName] 1
-    dict set places [$buffer getName] [$buffer getLocation]
-    incr gate_buffers
-    utl::info FLW 2028 "Clock gate [$inst getName]: [$buffer getName] drives its $loads registers."
+    set loads [lsort -integer -index 0 $loads]
+    set half [lrange $loads [expr {[llength $loads] / 2}] end]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $half {
+        lassign $load x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_1"]
+    $copy setLocation [expr {round($sum_x / [llength $half])}] [expr {round($sum_y / [llength $half])}]
+    $copy setPlacementStatus PLACED
+    $copy setSourceType NETLIST
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set copy_iterm [$copy findITerm $pin]
+        set joined 0
+        foreach tree $::eco_trees {
+            if {[lindex $tree 0] eq $iterm} {
+                join_tree [lreplace $tree 0 0 $copy_iterm]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            $copy_iterm connect [$iterm getNet]
+        }
+    }
+    set net [odb::dbNet_create $block "[$inst getName]_net_1"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach load $half {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend ::eco_new $copy
+    dict set new_names [$copy getName] 1
+    incr gate_copies
+    utl::info FLW 2028 "Clock gate [$inst getName]: [$copy getName] drives [llength $half] of its\
+        [llength $loads] registers."
 }
-if {$gate_buffers > 0} {
+if {$gate_copies > 0} {
+    global_connect
     legalize_new $new_names
 }
 

@@ -158,8 +158,8 @@ extra_rules = false
 # drm_mapper, whose enables change. The ECO keeps them and drives only their
 # GATE pins anew, which the clock tree comparison does not follow, so they
 # are not listed. The stage_drm_mode bank grows to 8 bits and gets a gate of
-# its own, which the ECO names eco1_stage_drm_mode_gate, with a buffer
-# behind it as the release has behind every gate with more than one load.
+# its own, which the ECO names eco1_stage_drm_mode_gate, and a copy of that
+# gate, eco1_stage_drm_mode_gate_1, so that each drives four registers.
 # Every name below must match a change, or the check fails.
 [frozen]
 start  = "$release/6_final.odb"
@@ -174,9 +174,9 @@ except = [
     "u_ingress.drm_frame_position*",
     "u_ingress.stage_drm_mode*",
     "eco1_stage_drm_mode_gate",
-    "eco1_stage_drm_mode_gate_buf*",
+    "eco1_stage_drm_mode_gate_1",
 ]
-reason = "The SDC_MODE field and the frame position count of the specification add 32 flops to the clock tree: bits 7:4 of act_drm_mode, cfg_drm_mode and stage_drm_mode, position_expected, position_valid and drm_frame_position. Bits 3:0 of stage_drm_mode move to the new clock gate of their 8-bit bank, whose sg13g2_buf_8 drives the 8 registers."
+reason = "The SDC_MODE field and the frame position count of the specification add 32 flops to the clock tree: bits 7:4 of act_drm_mode, cfg_drm_mode and stage_drm_mode, position_expected, position_valid and drm_frame_position. Bits 3:0 of stage_drm_mode move to the new clock gate of their 8-bit bank, which with its copy drives the 8 registers, four each."
 
 # ----------------------------------------------------------------------------
 # Size of the change
