@@ -10,8 +10,11 @@ Release 1.1 of ``aoede_mod`` is commit 86e016d. Its views and figures come
 from run 48, one ``make signoff RUN=48`` in a fresh clone of that commit on
 eight threads with nothing restarted (``runs/48-release11-signoff.rst``).
 Run 48 built the final database of run 46 again bit for bit. The commits
-after 86e016d change only records, documents and the ECO stage in
-``eco/``, which ``make signoff`` does not build.
+after 86e016d change only records, documents, the ECO stage in
+``eco/``, which ``make signoff`` does not build, and two own-check entry
+points that take the ECO's files when asked and the release's by default
+(``PLACED_GP_ODB`` of the utilization check, ``FOUR_STATE_DESIGN`` of
+``scripts/four_state.sh``). No layout source of the release has changed.
 
 The block is **not signed off**. The sign-off command and its release bars
 pass, and every own check passes except the rule check and the compliance

@@ -171,10 +171,11 @@ eco1-layout:
 
 # Setup margins of the two repairs (eco/eco1_repair.tcl gives the reasons)
 ECO1_FIRST_MARGIN  ?= 0.6
-ECO1_SECOND_MARGIN ?= 0.3
+ECO1_SECOND_MARGIN ?= 0.1
 
 # A second repair on the extraction of the finished ECO, scaled as sign-off
-# scales it, then the finish again
+# scales it: cells of the worst paths sized up on the extracted wires (run
+# 53: repair_timing on its estimate left -0.073 ns), then the finish again
 eco1-repair2:
 	test -f $(ECO1_RESULTS)/6_final.odb -a -f $(ECO1_RESULTS)/6_final.spef
 	rm -rf $(ECO1_SPEF_DIR)_2
@@ -183,7 +184,7 @@ eco1-repair2:
 	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 0.88 PF/' $(ECO1_RESULTS)/6_final.spef > $(ECO1_SPEF_DIR)_2/fast_1p32V_m40C.spef
 	grep -q '^\*C_UNIT 1.12 PF$$' $(ECO1_SPEF_DIR)_2/slow_1p08V_125C.spef
 	grep -q '^\*C_UNIT 0.88 PF$$' $(ECO1_SPEF_DIR)_2/fast_1p32V_m40C.spef
-	$(call eco1_repair,$(ECO1_SPEF_DIR)_2,$(ECO1_SECOND_MARGIN))
+	$(call eco1_repair,$(ECO1_SPEF_DIR)_2,$(ECO1_SECOND_MARGIN),1)
 	$(MAKE) --no-print-directory eco1-finish
 
 # Cone copy, sweep and placement on the release, then the held route and
@@ -208,9 +209,11 @@ eco1-place:
 
 # The routed ECO is reported once for its parasitics, scaled as sign-off
 # scales them, and repaired on them
-# $(1) holds the parasitics and $(2) is the setup margin in ns
+# $(1) holds the parasitics, $(2) is the setup margin in ns, and $(3) is 1
+# for sizing on the extraction alone, 0 for repair_timing
 define eco1_repair
-	$(ECO1_RUN) ECO_SPEF_DIR=$(1) ECO1_SETUP_MARGIN=$(2) ECO1_HANDOFF=6_eco_edit RUN_SCRIPT=$(CURDIR)/eco/eco1_repair.tcl \
+	$(ECO1_RUN) ECO_SPEF_DIR=$(1) ECO1_SETUP_MARGIN=$(2) ECO1_SIZE_ONLY=$(3) ECO1_HANDOFF=6_eco_edit \
+	    RUN_SCRIPT=$(CURDIR)/eco/eco1_repair.tcl \
 	    RUN_LOG_NAME_STEM=6_eco run
 	test -f $(ECO1_RESULTS)/6_eco_edit.odb
 	$(call eco1_route,6_eco_edit,6_eco_route.odb,6_eco_drc.rpt,6_eco_route,$(ECO1_ROUTE_ITERATIONS))
@@ -228,7 +231,7 @@ eco1-repair:
 	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 0.88 PF/' $(ECO1_RESULTS)/6_final.spef > $(ECO1_SPEF_DIR)/fast_1p32V_m40C.spef
 	grep -q '^\*C_UNIT 1.12 PF$$' $(ECO1_SPEF_DIR)/slow_1p08V_125C.spef
 	grep -q '^\*C_UNIT 0.88 PF$$' $(ECO1_SPEF_DIR)/fast_1p32V_m40C.spef
-	$(call eco1_repair,$(ECO1_SPEF_DIR),$(ECO1_FIRST_MARGIN))
+	$(call eco1_repair,$(ECO1_SPEF_DIR),$(ECO1_FIRST_MARGIN),0)
 
 # Fill, the joined route's checks, and the flow's report and GDS steps
 eco1-finish:
@@ -244,7 +247,7 @@ ECO1_SIGNOFF_SPEF_DIR ?= $(CURDIR)/build/signoff/aoede_mod_eco1/parasitics
 .PHONY: eco1-signoff-repair
 eco1-signoff-repair:
 	test -f $(ECO1_SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef -a -f $(ECO1_SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef
-	$(call eco1_repair,$(ECO1_SIGNOFF_SPEF_DIR),$(ECO1_SECOND_MARGIN))
+	$(call eco1_repair,$(ECO1_SIGNOFF_SPEF_DIR),$(ECO1_SECOND_MARGIN),1)
 	$(MAKE) --no-print-directory eco1-finish
 
 # The project's own checks on the ECO's final database, in a checkout of

@@ -20,7 +20,7 @@
 # and -3.252 ns extracted, so the first repair's setup margin is 0.6 ns
 # (ECO1_SETUP_MARGIN). After it the estimate read +0.601 ns and the
 # extraction of the rerouted nets -0.083 ns, so a second repair follows on
-# the new extraction, with a margin of 0.3 ns over fewer changed nets.
+# the new extraction (ECO1_SIZE_ONLY, below) with a margin of 0.1 ns.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(FLOW_DIR)/trunk_hold.tcl
@@ -100,12 +100,105 @@ foreach net $trunks {
 # incremental route and the others keep their extracted values. With the
 # guides cleared, the held route then found 24 nets without guides, so the
 # guides of the held routes stay.
-source $::env(FASTROUTE_TCL)
-source $::env(FLOW_DIR)/global_route_setup.tcl
-global_route -start_incremental
-est::set_parasitics_src detailed_routing
-repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05
+#
+# The second repair (ECO1_SIZE_ONLY) reads the extraction alone. On run 53
+# the estimate of the incremental route read the worst path +0.203 ns where
+# the extraction read -0.083 ns, so repair_timing left it alone. Instead the
+# worst path of the slow corner is sized up one cell at a time: each cell
+# on it that has a larger size in the kit is tried, the one that raises the
+# path's slack most is kept, and the rest go back, until the worst slack
+# reaches the margin. Nets keep their extracted wires; only pin loads and
+# drive strengths change.
+proc upsized {master} {
+    if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> base size]} {
+        return ""
+    }
+    set best ""
+    set best_size 0
+    foreach cell [get_lib_cells -quiet ${base}_*] {
+        set name [get_name $cell]
+        if {[regexp "^${base}_(\[0-9\]+)\$" $name -> other] && $other > $size
+                && ($best eq "" || $other < $best_size)} {
+            set best $name
+            set best_size $other
+        }
+    }
+    return $best
+}
+
+proc path_slack {endpoint} {
+    set ends [find_timing_paths -to $endpoint -path_delay max -corner slow]
+    return [[lindex $ends 0] slack]
+}
+
+proc size_worst_paths {margin} {
+    set block [ord::get_db_block]
+    set sized 0
+    for {set step 0} {$step < 200} {incr step} {
+        set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+        set slack [$worst slack]
+        if {$slack >= $margin * 1e-9} {
+            break
+        }
+        set endpoint [[$worst path] pin]
+        set candidates {}
+        foreach pin [[$worst path] pins] {
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set master [[$inst getMaster] getName]
+            if {[$inst isDoNotTouch] || [regexp {^sg13g2_(s?df|dl|slgcp|lgcp)} $master]
+                    || [$inst getName] in $candidates} {
+                continue
+            }
+            if {[upsized $master] ne ""} {
+                lappend candidates [$inst getName]
+            }
+        }
+        set best ""
+        set best_slack $slack
+        foreach name $candidates {
+            set inst [$block findInst $name]
+            set master [[$inst getMaster] getName]
+            replace_cell [get_cells $name] [get_lib_cells [upsized $master]]
+            set trial [path_slack $endpoint]
+            if {$trial > $best_slack} {
+                set best $name
+                set best_slack $trial
+            }
+            replace_cell [get_cells $name] [get_lib_cells $master]
+        }
+        if {$best eq ""} {
+            utl::warn FLW 2057 [format "No size-up raises the path to %s (%+.3f ns)." \
+                [get_full_name $endpoint] [expr {$slack * 1e9}]]
+            break
+        }
+        set inst [$block findInst $best]
+        set master [[$inst getMaster] getName]
+        replace_cell [get_cells $best] [get_lib_cells [upsized $master]]
+        incr sized
+        utl::info FLW 2058 [format "%s %s to %s: path to %s %+.3f ns" $best $master [upsized_name $inst] \
+            [get_full_name $endpoint] [expr {$best_slack * 1e9}]]
+    }
+    return $sized
+}
+
+proc upsized_name {inst} {
+    return [[$inst getMaster] getName]
+}
+
+if {[info exists ::env(ECO1_SIZE_ONLY)] && $::env(ECO1_SIZE_ONLY)} {
+    set sized [size_worst_paths $::env(ECO1_SETUP_MARGIN)]
+    utl::info FLW 2059 "Extracted sizing: $sized cells sized up."
+} else {
+    source $::env(FASTROUTE_TCL)
+    source $::env(FLOW_DIR)/global_route_setup.tcl
+    global_route -start_incremental
+    est::set_parasitics_src detailed_routing
+    repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_buffer_removal
+    repair_timing -hold -hold_margin 0.05
+}
 eco_slack "repaired"
 foreach inst $kept_tree {
     $inst setDoNotTouch 0
@@ -128,7 +221,9 @@ foreach inst $locked {
 if {[catch {check_placement -verbose} message]} {
     utl::warn FLW 2053 "Placement check after the repair: $message"
 }
-global_route -end_incremental
+if {!([info exists ::env(ECO1_SIZE_ONLY)] && $::env(ECO1_SIZE_ONLY))} {
+    global_route -end_incremental
+}
 
 # ----------------------------------------------------------------------------
 # Wires of the touched nets

@@ -14,8 +14,11 @@ clock `uc_clk` at 32.768 MHz, one every four cycles.
 Release 1.1 is commit 86e016d. Its views and figures come from run 48, one
 `make signoff RUN=48` in a fresh clone of that commit on eight threads with
 nothing restarted (`runs/48-release11-signoff.rst`). The commits after it
-change only records, documents and the ECO stage in `eco/`, which `make
-signoff` does not build. Run 48 built the final database of run 46 again
+change only records, documents, the ECO stage in `eco/`, which `make
+signoff` does not build, and two own-check entry points that take the
+ECO's files when asked and the release's by default (`PLACED_GP_ODB` of
+the utilization check, `FOUR_STATE_DESIGN` of `scripts/four_state.sh`).
+No layout source of the release has changed. Run 48 built the final database of run 46 again
 bit for bit.
 
 The design is **not signed off**. Run 48 gave SIGNOFF PASS in modes `func`
@@ -47,18 +50,18 @@ an ECO on the routed database (`eco/`).
 ECO 1, the DRM+ frame structure of ES 201 980 for mode E, is specified,
 modelled, patched (`eco/eco1.patch`) and passes its bench, coverage and
 mutants through `signoff/aoede_mod_eco1.toml`. Its layout stage
-(`make eco1-layout`) routes the changed nets with every other net held.
-On the database of release 1.1 (run 49) the held route now ends clean,
-with 0 router violations, 0 antenna nets and the compliance report of
-1.1, after the held nets that cover every via site of a new pin are routed
-again with it. Its trial sign-off failed on setup at the slow corner
-(-0.602 ns), on the clock-pin slew behind the ECO's new clock gate (284
-ps) and on the count of rerouted nets (3,332 against the goal of 2,050),
-so the ECO is not signed off and release 1.2 is not named. Run 50 buffers
-the new nets before the first route and places the new clock gate by its
-registers, and was stopped in its rounds. The edits and the sweep alone
-reroute 2,754 nets, because the goal of 2,050 left out the nets that the
-sweep deletes (`runs/50-eco1-buffered-cones-trial.rst`).
+(`make eco1-layout`) copies the changed cones into the routed database of
+release 1.1, keeps the release cells whose nets the patch can read, routes
+the changed nets with every other net held, and repairs twice on its own
+extraction. It is **not signed off**, and release 1.2 is not named. Run 52
+(`runs/52-eco1-kept-cones-trial.rst`) added 1,201 cells and removed 915,
+and its trial sign-off passed every check that had ended when this was
+written except slack: setup -0.083 ns at the slow corner, 2 endpoints.
+Its rule check and compliance report fail on one new clock trunk, the net
+from the ECO's new clock gate to its buffer. The second repair (run 53,
+`runs/53-eco1-second-repair.rst`) and a copy of the gate in place of the
+buffer (commit ad8a231) answer the two misses; the stage with both has
+not yet run end to end.
 
 ## Targets and results
 
@@ -127,7 +130,8 @@ Open, each listed in `signoff/pending`:
 - FAC and SDC cells are placed by the encoder through the cell
   interleaver, a 16-QAM DRM+ channel sends its FAC cells in 16-QAM, and the
   frame position that the encoder writes into cell 8191 is not checked.
-  ECO 1 corrects all three and is not yet laid out and signed off.
+  ECO 1 corrects all three; its layout is routed but not yet signed off
+  (runs 52 and 53).
 
 The project's own checks are run by `make own-checks` (section 9 of the
 specification). A check ends open, not passed, when each of its misses
