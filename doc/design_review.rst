@@ -621,8 +621,12 @@ finding, its fix and what covers it.
        974 x 1.3, at most 1,300; nets rerouted counted as the sign-off
        counts them, 974 new + 750 deleted + 445 with new pins = 2,169,
        x 1.3, at most 2,850.
-     - The trial sign-off of run 49, ``nets_rerouted`` 3,332 against 2,050.
-       The ECO's sign-off judges both goals.
+     - Open. The partial sign-off of run 53 measured 1,201 cells added
+       (goal 1,300) and 3,125 nets rerouted against the goal of 2,850: the
+       layout stage adds to the size report's nets the 278 held nets that
+       it frees for pin access, the nets of 229 buffers and of the repairs,
+       and the nets rerouted by its rounds. Run 49 measured 3,332 against
+       2,050.
 
 The review also found these not compared by any case: the two dummy cells
 and the AFS symbol 39 of a frame of position 3, and the 16-QAM values of

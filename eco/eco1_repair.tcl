@@ -126,6 +126,12 @@ proc upsized {master} {
     return $best
 }
 
+# With a Liberty file per corner a name gives one cell of each; the first
+# serves, since replace_cell swaps the master
+proc one_lib_cell {name} {
+    return [lindex [get_lib_cells $name] 0]
+}
+
 proc path_slack {endpoint} {
     set ends [find_timing_paths -to $endpoint -path_delay max -corner slow]
     return [[lindex $ends 0] slack]
@@ -161,13 +167,13 @@ proc size_worst_paths {margin} {
         foreach name $candidates {
             set inst [$block findInst $name]
             set master [[$inst getMaster] getName]
-            replace_cell [get_cells $name] [get_lib_cells [upsized $master]]
+            replace_cell [get_cells $name] [one_lib_cell [upsized $master]]
             set trial [path_slack $endpoint]
             if {$trial > $best_slack} {
                 set best $name
                 set best_slack $trial
             }
-            replace_cell [get_cells $name] [get_lib_cells $master]
+            replace_cell [get_cells $name] [one_lib_cell $master]
         }
         if {$best eq ""} {
             utl::warn FLW 2057 [format "No size-up raises the path to %s (%+.3f ns)." \
@@ -176,7 +182,7 @@ proc size_worst_paths {margin} {
         }
         set inst [$block findInst $best]
         set master [[$inst getMaster] getName]
-        replace_cell [get_cells $best] [get_lib_cells [upsized $master]]
+        replace_cell [get_cells $best] [one_lib_cell [upsized $master]]
         incr sized
         utl::info FLW 2058 [format "%s %s to %s: path to %s %+.3f ns" $best $master [upsized_name $inst] \
             [get_full_name $endpoint] [expr {$best_slack * 1e9}]]

@@ -48,3 +48,8 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 48-release11-signoff,86e016d,make signoff from a clean clone (release 1.1; final database equal to run 46's; SIGNOFF PASS 30 checks with --record; own checks pass but rules and compliance open on trunk_layers),+0.280,0.000,+0.051,0 overflow,0 router; 0 DRC; LVS clean,1205455
 49-eco1-pin-access-trial,14212d2,ECO 1 stage on run 46's final database (trial; two round loops resumed by hand; 0 router violations; 1384 cells added 1132 removed; trial sign-off FAIL on slack clocks goals),-0.602,-13.39,+0.057,not run,0 router; DRC not run,not measured
 50-eco1-buffered-cones-trial,6256bae,ECO 1 stage with the new nets buffered before the route (stopped in the placement rounds at 1 violation; 1408 cells added 1132 removed; repair finish and sign-off not run),not read,not read,not read,not run,1 router; not finished,not measured
+52-eco1-kept-cones-trial,eb0a1ae,ECO 1 stage with release cones kept and the first repair inside an incremental global route (repair restarted three times by hand after fixes; 1201 cells added 915 removed; whole sign-off FAIL on slack alone among the checks ended; rules and compliance fail on one new clock trunk),-0.083,-0.155,not read,not run,0 router; 0 DRC; LVS clean,not measured
+53-eco1-second-repair,b59900c,second repair_timing pass on run 52 (partial sign-off: slack FAIL -0.073 ns; goals FAIL 3125 nets rerouted against 2850; antenna frozen electrical clocks equiv routing pass),-0.073,-0.135,+0.061,not run,0 router; DRC not run,not measured
+51-eco1-clean-make,6a37d30 to b59900c,make eco1 in a fresh clone (release 1.1 layout then the ECO; the clone was pulled to each ECO commit before the ECO step that reads it; its first route and rounds repeated run 52's violation counts; stopped at landing in the rounds after the first repair),not read,not read,not read,not run,not finished,not measured
+54-eco1-gate-copy,ad8a231,make eco1-layout with a copy of the new clock gate in place of its buffer (placement estimate 0.02 pF on each gate output; first route 122 violations; stopped in round 1 to free the cores),not read,not read,not read,not run,not finished,not measured
+55-eco1-extracted-sizing,7b92d1c,second repair by sizing on the extraction on run 52's database (first start stopped on STA-0116 with two corners' lib cells; fixed; stopped at landing before it ran),not read,not read,not read,not run,not run,not measured

@@ -52,16 +52,25 @@ modelled, patched (`eco/eco1.patch`) and passes its bench, coverage and
 mutants through `signoff/aoede_mod_eco1.toml`. Its layout stage
 (`make eco1-layout`) copies the changed cones into the routed database of
 release 1.1, keeps the release cells whose nets the patch can read, routes
-the changed nets with every other net held, and repairs twice on its own
-extraction. It is **not signed off**, and release 1.2 is not named. Run 52
-(`runs/52-eco1-kept-cones-trial.rst`) added 1,201 cells and removed 915,
-and its trial sign-off passed every check that had ended when this was
-written except slack: setup -0.083 ns at the slow corner, 2 endpoints.
-Its rule check and compliance report fail on one new clock trunk, the net
-from the ECO's new clock gate to its buffer. The second repair (run 53,
-`runs/53-eco1-second-repair.rst`) and a copy of the gate in place of the
-buffer (commit ad8a231) answer the two misses; the stage with both has
-not yet run end to end.
+the changed nets with every other net held, repairs timing on its own
+extraction, and then sizes up the cells of the worst paths on the
+extraction of the finished ECO. It is **not signed off**, and release 1.2
+is not named:
+
+- Run 52 (`runs/52-eco1-kept-cones-trial.rst`): 1,201 cells added, 915
+  removed. Its whole sign-off passed every check that had ended when this
+  was written, DRC, LVS, equivalence, frozen and clocks among them, except
+  slack: setup -0.083 ns at the slow corner on 2 endpoints. Its rule check
+  and compliance report fail on one new clock trunk, the net from the new
+  clock gate to the buffer behind it.
+- Run 53 (`runs/53-eco1-second-repair.rst`): a second `repair_timing`
+  pass left -0.073 ns, because its estimate read the path 0.28 ns too
+  well; 3,125 nets rerouted against the ECO's goal of 2,850 (design
+  review, finding E5).
+- Since then the second repair sizes on the extraction alone (three cells
+  closed run 53's worst path in a scratch session), and a copy of the new
+  clock gate replaces the buffer. `make eco1-layout` with both has not yet
+  run end to end, and the count of rerouted nets is still over its goal.
 
 ## Targets and results
 
@@ -130,8 +139,9 @@ Open, each listed in `signoff/pending`:
 - FAC and SDC cells are placed by the encoder through the cell
   interleaver, a 16-QAM DRM+ channel sends its FAC cells in 16-QAM, and the
   frame position that the encoder writes into cell 8191 is not checked.
-  ECO 1 corrects all three; its layout is routed but not yet signed off
-  (runs 52 and 53).
+  ECO 1 corrects all three; its layout is routed but not signed off
+  (setup -0.073 ns, one new clock trunk, 3,125 nets rerouted against 2,850;
+  runs 52 and 53).
 
 The project's own checks are run by `make own-checks` (section 9 of the
 specification). A check ends open, not passed, when each of its misses
