@@ -720,6 +720,54 @@ utl::info FLW 2027 "Design repair: [expr {[dict size $movable] - $resized - [dic
 legalize_new $movable
 
 # ----------------------------------------------------------------------------
+# New cells off the held wires
+# ----------------------------------------------------------------------------
+# eco/eco1_access.tcl gives the reasons. The held nets are those whose
+# connections, places and masters the edits left as they were.
+stamp access
+source [file join [file dirname [info script]] eco1_access.tcl]
+set now [net_signatures $block]
+set access_held {}
+dict for {name pins} $now {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            lappend access_held $net
+        }
+    }
+}
+set access_new {}
+foreach inst [$block getInsts] {
+    if {![dict exists $release_insts [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+        lappend access_new $inst
+    }
+}
+set access_padded {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] ne "CORE"} {
+            continue
+        }
+        set signal_pins 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                incr signal_pins
+            }
+        }
+        if {$signal_pins >= 5 || [string match "*lgcp*" [$master getName]]} {
+            lappend access_padded [$master getName]
+        }
+    }
+}
+lassign [eco1_access_moves $access_new $access_held $access_padded] access_blocked access_moved access_left access_far
+utl::info FLW 2029 [format "Access: %d of %d new cells had a pin without a free via site or a held Metal1 wire\
+    over them; %d moved, up to %.1f um, and %d stay." $access_blocked [llength $access_new] $access_moved \
+    [expr {$access_far / double($dbu)}] $access_left]
+if {[catch {check_placement -verbose} message]} {
+    utl::error FLW 2030 "Placement check after the moves off the held wires: $message"
+}
+
+# ----------------------------------------------------------------------------
 # Wires of the touched nets
 # ----------------------------------------------------------------------------
 stamp wires
