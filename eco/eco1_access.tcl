@@ -6,12 +6,20 @@
 # the ECO does not change, and a held signal net that covers every via site
 # of a new cell's Metal1 pin is routed again (run 53: 363 pins, 278 held
 # nets, each a net rerouted in the sign-off's count). Here, after the
-# placement and its legalization, a new cell whose pins are so covered, or
-# that lies under a held Metal1 wire, moves to the nearest free place in
-# its own row or a row of the same orientation up to ECO1_ACCESS_ROWS rows
-# away, up to ECO1_ACCESS_SITES sites to either side, where every one of
-# its pins has a free site and no held Metal1 wire lies over it. A cell
-# with no such place stays where it is, and the held route frees the nets.
+# placement and its legalization, a new cell with a pin site under a held
+# shape, or that lies under a held Metal1 wire, moves to the nearest free
+# place in its own row or a row of the same orientation up to
+# ECO1_ACCESS_ROWS rows away (6), up to ECO1_ACCESS_SITES sites to either
+# side (30), where no site of its pins is covered and no held Metal1 wire
+# lies over it. A cell with no such place stays where it is, and the held
+# route frees the nets of a pin that has no free site.
+#
+# Every site of a pin must be free (ECO1_ACCESS_ALL = 1), since the router
+# picks its access points from the cell alone: with one free site per pin
+# (ECO1_ACCESS_ALL = 0, run 57), the held route freed 32 held nets instead
+# of 278, but its first round found 180 Metal2 shorts between new and held
+# nets, 96 of them at moved cells, and each held net of a violation is
+# routed again too.
 #
 # The via sites and their reach are those of eco/eco1_route.tcl: Metal2
 # tracks by Metal1 tracks within each Metal1 pin shape less 95 nm, and its
@@ -136,11 +144,12 @@ proc eco1_access_clear {pins x y width height} {
         foreach site $sites {
             lassign $site dx dy
             if {[eco1_access_free [expr {$x + $dx}] [expr {$y + $dy}]]} {
-                set free 1
-                break
+                incr free
+            } elseif {$state(all)} {
+                return 0
             }
         }
-        if {!$free} {
+        if {$free == 0} {
             return 0
         }
     }
@@ -186,10 +195,11 @@ proc eco1_access_moves {new held_nets padded} {
     global eco1_access eco1_access_near eco1_access_held eco1_access_used
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
-    set rows_away [expr {[info exists ::env(ECO1_ACCESS_ROWS)] ? $::env(ECO1_ACCESS_ROWS) : 4}]
-    set sites_away [expr {[info exists ::env(ECO1_ACCESS_SITES)] ? $::env(ECO1_ACCESS_SITES) : 20}]
+    set rows_away [expr {[info exists ::env(ECO1_ACCESS_ROWS)] ? $::env(ECO1_ACCESS_ROWS) : 6}]
+    set sites_away [expr {[info exists ::env(ECO1_ACCESS_SITES)] ? $::env(ECO1_ACCESS_SITES) : 30}]
 
     array unset eco1_access
+    set eco1_access(all)   [expr {[info exists ::env(ECO1_ACCESS_ALL)] ? $::env(ECO1_ACCESS_ALL) : 1}]
     set eco1_access(bin)   2000
     set eco1_access(tile)  10000
     set eco1_access(reach) [dict create Metal1 {284 324} Via1 {314 314} Metal2 {309 354}]

@@ -760,8 +760,8 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 lassign [eco1_access_moves $access_new $access_held $access_padded] access_blocked access_moved access_left access_far
-utl::info FLW 2029 [format "Access: %d of %d new cells had a pin without a free via site or a held Metal1 wire\
-    over them; %d moved, up to %.1f um, and %d stay." $access_blocked [llength $access_new] $access_moved \
+utl::info FLW 2029 [format "Access: %d of %d new cells had a covered pin via site or a held Metal1 wire\
+    over them; %d moved, up to %.1f um (rows and sites), and %d stay." $access_blocked [llength $access_new] $access_moved \
     [expr {$access_far / double($dbu)}] $access_left]
 if {[catch {check_placement -verbose} message]} {
     utl::error FLW 2030 "Placement check after the moves off the held wires: $message"
