@@ -213,6 +213,7 @@ eco1-place:
 # for sizing on the extraction alone, 0 for repair_timing
 define eco1_repair
 	$(ECO1_RUN) ECO_SPEF_DIR=$(1) ECO1_SETUP_MARGIN=$(2) ECO1_SIZE_ONLY=$(3) ECO1_HANDOFF=6_eco_edit \
+	    ECO1_RELEASE_V=$(ECO1_RELEASE)/6_final.v \
 	    RUN_SCRIPT=$(CURDIR)/eco/eco1_repair.tcl \
 	    RUN_LOG_NAME_STEM=6_eco run
 	test -f $(ECO1_RESULTS)/6_eco_edit.odb

@@ -107,8 +107,9 @@ foreach net $trunks {
 # worst path of the slow corner is sized up one cell at a time: each cell
 # on it that has a larger size in the kit is tried, the one that raises the
 # path's slack most is kept, and the rest go back, until the worst slack
-# reaches the margin. Nets keep their extracted wires; only pin loads and
-# drive strengths change.
+# reaches the margin. Of the cells that raise the path, one that the ECO
+# added or has already resized goes first (release_masters below). Nets
+# keep their extracted wires; only pin loads and drive strengths change.
 proc upsized {master} {
     if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> base size]} {
         return ""
@@ -130,6 +131,32 @@ proc upsized {master} {
 # serves, since replace_cell swaps the master
 proc one_lib_cell {name} {
     return [lindex [get_lib_cells $name] 0]
+}
+
+# Masters of the release's cells, from its final netlist. A cell that the
+# ECO added or has already resized has every net rerouted in the
+# sign-off's count, so sizing it again adds none; a release cell as the
+# release left it adds each of its nets (run 58 before this repair: 2,832
+# nets rerouted against the goal of 2,850).
+proc release_masters {netlist} {
+    set masters [dict create]
+    set stream [open $netlist]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*(sg13g2_\S+)\s+\\?(\S+)\s+\(} $line -> master name]} {
+            dict set masters $name $master
+        }
+    }
+    close $stream
+    if {[dict size $masters] == 0} {
+        utl::error FLW 2060 "No cells read from the release netlist $netlist."
+    }
+    return $masters
+}
+
+proc counted {inst} {
+    set name [string map {\\ ""} [$inst getName]]
+    return [expr {![dict exists $::release_cells $name]
+                  || [dict get $::release_cells $name] ne [[$inst getMaster] getName]}]
 }
 
 proc path_slack {endpoint} {
@@ -162,8 +189,12 @@ proc size_worst_paths {margin} {
                 lappend candidates [$inst getName]
             }
         }
+        # The best of the counted cells if it raises the path, else the
+        # best of all
         set best ""
         set best_slack $slack
+        set best_counted ""
+        set best_counted_slack $slack
         foreach name $candidates {
             set inst [$block findInst $name]
             set master [[$inst getMaster] getName]
@@ -174,6 +205,14 @@ proc size_worst_paths {margin} {
                 set best_slack $trial
             }
             replace_cell [get_cells $name] [one_lib_cell $master]
+            if {[counted $inst] && $trial > $best_counted_slack} {
+                set best_counted $name
+                set best_counted_slack $trial
+            }
+        }
+        if {$best_counted ne ""} {
+            set best $best_counted
+            set best_slack $best_counted_slack
         }
         if {$best eq ""} {
             utl::warn FLW 2057 [format "No size-up raises the path to %s (%+.3f ns)." \
@@ -195,6 +234,10 @@ proc upsized_name {inst} {
 }
 
 if {[info exists ::env(ECO1_SIZE_ONLY)] && $::env(ECO1_SIZE_ONLY)} {
+    set release_netlist [expr {[info exists ::env(ECO1_RELEASE_V)] ? $::env(ECO1_RELEASE_V)
+                               : [file join [file dirname $::env(RESULTS_DIR)] base 6_final.v]}]
+    set ::release_cells [release_masters $release_netlist]
+    utl::info FLW 2061 "[dict size $::release_cells] cells read from the release netlist $release_netlist."
     set sized [size_worst_paths $::env(ECO1_SETUP_MARGIN)]
     utl::info FLW 2059 "Extracted sizing: $sized cells sized up."
 } else {
