@@ -627,6 +627,21 @@ finding, its fix and what covers it.
        it frees for pin access, the nets of 229 buffers and of the repairs,
        and the nets rerouted by its rounds. Run 49 measured 3,332 against
        2,050.
+   * - E6
+     - The 32 registers that the patch adds (bits 7:4 of act_drm_mode,
+       cfg_drm_mode and stage_drm_mode, position_expected, position_valid
+       and drm_frame_position) are placed as the patched netlist maps
+       them, ``sg13g2_dfrbpq_1``, and join no scan chain, while every
+       register of release 1.1 is a scan flop on one of its chains.
+     - Medium
+     - None in ECO 1: stitching them in would change the release's chains
+       and their order, which the scan shift of the own checks reads from
+       release 1.1.
+     - Open. No shift loads or observes the 32 registers, so a
+       manufacturing test made from the chains does not reach them or
+       the logic that only they read. Their function is compared by the
+       ECO's bench and, on the final netlist, by the sign-off's gatesim
+       and equiv checks.
 
 The review also found these not compared by any case: the two dummy cells
 and the AFS symbol 39 of a frame of position 3, and the 16-QAM values of

@@ -53,3 +53,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 51-eco1-clean-make,6a37d30 to b59900c,make eco1 in a fresh clone (release 1.1 layout then the ECO; the clone was pulled to each ECO commit before the ECO step that reads it; its first route and rounds repeated run 52's violation counts; stopped at landing in the rounds after the first repair),not read,not read,not read,not run,not finished,not measured
 54-eco1-gate-copy,ad8a231,make eco1-layout with a copy of the new clock gate in place of its buffer (placement estimate 0.02 pF on each gate output; first route 122 violations; stopped in round 1 to free the cores),not read,not read,not read,not run,not finished,not measured
 55-eco1-extracted-sizing,7b92d1c,second repair by sizing on the extraction on run 52's database (first start stopped on STA-0116 with two corners' lib cells; fixed; stopped at landing before it ran),not read,not read,not read,not run,not run,not measured
+56-eco1-gate-copy-sizing,21a0f29,make eco1-layout with the gate copy and the sizing repair and no access pass (first route: 363 pins without a free via site and 278 held nets freed; round 1 122 violations and 166 nets; stopped in the route of round 4 to free the cores),not read,not read,not read,not run,not finished,not measured
+57-eco1-access-trial,fbb2971,make eco1-layout with new cells moved until one via site of each pin is clear (287 of 318 moved; first route 38 pins and 32 held nets freed; round 1 230 violations and 241 nets; stopped in the route of round 6),not read,not read,not read,not run,not finished,not measured
