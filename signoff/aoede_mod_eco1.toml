@@ -5,6 +5,13 @@
 include = ["signoff/aoede_mod.limits.toml", "signoff/feed_points.toml"]
 design  = "build/eco1/design.json"
 
+# The ECO 1 cases of the bench simulate 215 to 241 ms of the block. On the
+# synthesised netlist each took 15 to 17 minutes in gatesim, and on the
+# final netlist, with its scan flops, tree and repair buffers, none ended
+# within the sign-off's 20 minutes (run 58's first sign-off), so every
+# time-out is doubled
+patience = 2
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
