@@ -621,12 +621,16 @@ finding, its fix and what covers it.
        974 x 1.3, at most 1,300; nets rerouted counted as the sign-off
        counts them, 974 new + 750 deleted + 445 with new pins = 2,169,
        x 1.3, at most 2,850.
-     - Open. The partial sign-off of run 53 measured 1,201 cells added
-       (goal 1,300) and 3,125 nets rerouted against the goal of 2,850: the
-       layout stage adds to the size report's nets the 278 held nets that
-       it frees for pin access, the nets of 229 buffers and of the repairs,
-       and the nets rerouted by its rounds. Run 49 measured 3,332 against
-       2,050.
+     - Closed by run 58: 1,200 cells added (goal 1,300) and 2,830 nets
+       rerouted (goal 2,850), both goals passing in its sign-off. Run 53
+       measured 3,125: the layout stage added to the size report's nets
+       the 278 held nets that it freed for pin access, the nets of 228
+       buffers and of the repairs, and the nets rerouted by its rounds.
+       Since run 58 a new cell that a held release wire covers at any via
+       site of its pins moves to the nearest clear place
+       (``eco/eco1_access.tcl``), which left 23 held nets to free, and the
+       second repair sizes cells whose nets are already counted first.
+       Run 49 measured 3,332 against 2,050.
    * - E6
      - The 32 registers that the patch adds (bits 7:4 of act_drm_mode,
        cfg_drm_mode and stage_drm_mode, position_expected, position_valid

@@ -55,3 +55,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 55-eco1-extracted-sizing,7b92d1c,second repair by sizing on the extraction on run 52's database (first start stopped on STA-0116 with two corners' lib cells; fixed; stopped at landing before it ran),not read,not read,not read,not run,not run,not measured
 56-eco1-gate-copy-sizing,21a0f29,make eco1-layout with the gate copy and the sizing repair and no access pass (first route: 363 pins without a free via site and 278 held nets freed; round 1 122 violations and 166 nets; stopped in the route of round 4 to free the cores),not read,not read,not read,not run,not finished,not measured
 57-eco1-access-trial,fbb2971,make eco1-layout with new cells moved until one via site of each pin is clear (287 of 318 moved; first route 38 pins and 32 held nets freed; round 1 230 violations and 241 nets; stopped in the route of round 6),not read,not read,not read,not run,not finished,not measured
+58-eco1-signoff,756e2f7 and 817e341,make eco1-layout with the strict access pass (423 of 454 covered cells moved; 23 held nets freed; second repair sized nothing at +0.140 ns); sign-off --record FAIL on gatesim time-outs of the three long ECO cases on the final netlist alone (30 checks pass; 1200 cells added; 2830 nets rerouted against 2850); own checks as release 1.1,+0.140,0.000,+0.060,not run,0 router; 0 DRC; LVS clean,1209440
