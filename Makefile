@@ -423,10 +423,3 @@ signoff:
 
 check-negative:
 	tests/placed/check_placed_negative.sh
-
-# ----------------------------------------------------------------------------
-# ECO 1
-# ----------------------------------------------------------------------------
-# The DRM+ frame structure of ECO 1 is a patch on a copy of the frozen RTL
-# and testbench (eco/), so that make still rebuilds release 1.1 as it was.
-include eco/eco1.mk eco/eco1_bench.mk

@@ -62,18 +62,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 600,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=throughput",
-      "+test=protocol +seed=1",
+      "+test=workload +expect=eco1",
+      "+test=throughput +expect=eco1",
+      "+test=protocol +seed=1 +expect=eco1",
       "+test=peak",
-      "+test=core_reset +seed=2",
-      "+test=uc_reset +seed=3",
-      "+test=both_resets +seed=4 +verilator+rand+reset+2",
-      "+test=test_mode +seed=5",
-      "+test=stop +seed=6"
+      "+test=core_reset +seed=2 +expect=eco1",
+      "+test=uc_reset +seed=3 +expect=eco1",
+      "+test=both_resets +seed=4 +expect=eco1 +verilator+rand+reset+2",
+      "+test=test_mode +seed=5 +expect=eco1",
+      "+test=stop +seed=6 +expect=eco1",
+      "+test=eco1 +case=fac_16qam,sdc_4qam,msc_order,fac_end,position_next",
+      "+test=eco1 +case=position_wrong,position_skip",
+      "+test=eco1 +case=position_late,fac_start"
     ]
   },
   "spec": "doc/specification.rst",

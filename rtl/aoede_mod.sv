@@ -65,7 +65,7 @@ module aoede_mod #(
     logic [31:0]       cfg_control;
     logic [10:0]       cfg_dab_offset;
     logic [3:0][10:0]  cfg_drm_offset;
-    logic [3:0]        cfg_drm_mode;
+    logic [7:0]        cfg_drm_mode;
     logic [31:0]       cfg_dab_level;
     logic [31:0]       cfg_drm_level;
     logic [15:0]       cfg_drm_pilot;
@@ -97,6 +97,7 @@ module aoede_mod #(
     logic [9:0]        cellframe_r_addr;
     logic [1:0][63:0]  cellframe_r_rdata;
     logic [3:0]        drm_frame_full;
+    logic [3:0][1:0]   drm_frame_position;
     logic [3:0]        drm_frame_take;
     logic [3:0]        drm_frame_release;
     logic [3:0]        drm_frame_abort;
@@ -158,7 +159,7 @@ module aoede_mod #(
     logic              dab_play_sel;
     logic              drm_play_sel;
     logic [31:0]       act_dab_level;
-    logic [3:0]        act_drm_mode;
+    logic [7:0]        act_drm_mode;
     logic [31:0]       act_drm_level;
     logic [15:0]       act_drm_pilot;
 
@@ -249,6 +250,7 @@ module aoede_mod #(
         .cellframe_w_wmask  (cellframe_w_wmask),
         .cellframe_w_gnt    (cellframe_w_gnt),
         .drm_frame_full     (drm_frame_full),
+        .drm_frame_position (drm_frame_position),
         .drm_frame_take     (drm_frame_take),
         .drm_frame_release  (drm_frame_release),
         .drm_frame_abort    (drm_frame_abort),
@@ -315,6 +317,7 @@ module aoede_mod #(
         .act_drm_level      (act_drm_level),
         .act_drm_pilot      (act_drm_pilot),
         .drm_frame_full     (drm_frame_full),
+        .drm_frame_position (drm_frame_position),
         .drm_frame_take     (drm_frame_take),
         .drm_frame_release  (drm_frame_release),
         .drm_frame_abort    (drm_frame_abort),

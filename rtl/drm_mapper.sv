@@ -26,7 +26,7 @@ module drm_mapper
     output logic [63:0]       drm_build_wdata,
     output logic [63:0]       drm_build_wmask,
 
-    input  logic [3:0]        act_drm_mode,
+    input  logic [7:0]        act_drm_mode,
     input  logic [31:0]       act_drm_level,
     input  logic [15:0]       act_drm_pilot
 );
@@ -37,8 +37,8 @@ module drm_mapper
     localparam logic [7:0]  LAST_CARRIER  = 8'(DRM_CARRIERS - 1);
     localparam logic [8:0]  KMIN_OFFSET   = 9'd106;
     localparam logic [6:0]  CLEAR_WORDS   = 7'd127;
-    localparam logic [12:0] CELLS_AFS     = 13'(DRM_CELLS_AFS_FRAME);
-    localparam logic [12:0] CELLS_OTHER   = 13'(DRM_CELLS_OTHER_FRAME);
+    localparam logic [12:0] MSC_FIRST     = 13'd244;
+    localparam logic [12:0] SDC_FIRST     = 13'd7255;
     localparam logic [8:0]  POSITION_WORD = 9'h1ff;
     localparam logic [10:0] SQRT2         = 11'd1448;
     localparam logic [2:0]  LAST_DIGIT    = 3'd5;
@@ -65,6 +65,16 @@ module drm_mapper
             return 16'h8000;
         end
         return product[15:0];
+    endfunction
+
+    // Stored cell of the first FAC cell of symbol s, less one. Symbols 5 to
+    // 26 hold 11, 12, 12 and 11 FAC cells for s mod 4 = 1, 2, 3 and 0, so
+    // 11 (s - 5) + 2 floor(s / 4) + (s mod 4 == 3) - 2 cells come before s.
+    // Written as sums, so that synthesis makes logic and no table register.
+    function automatic logic [7:0] fac_base(input logic [5:0] symbol);
+        logic [7:0] cells;
+        cells = 8'(11 * symbol) + {3'd0, symbol[5:2], 1'b0} + {7'd0, symbol[1:0] == 2'd3};
+        return cells - 8'd58;
     endfunction
 
     // The reference arithmetic uses ripple-carry sums written as gates, so
@@ -126,7 +136,6 @@ module drm_mapper
     // ========================================================================
     // Levels
     // ========================================================================
-    logic        mode16;
     logic [15:0] level;
     logic [15:0] level_negative;
     logic [15:0] unit;
@@ -134,7 +143,6 @@ module drm_mapper
     logic [15:0] triple;
     logic [15:0] triple_negative;
 
-    assign mode16          = act_drm_mode[job_channel];
     assign level           = act_drm_level[31:16];
     assign unit            = act_drm_level[15:0];
     assign level_negative  = negate_level(level);
@@ -163,23 +171,22 @@ module drm_mapper
     logic [6:0]  clear_count;
     logic [7:0]  carrier;
     logic [12:0] interleave_value;
-    logic [12:0] interleave_next;
+    logic [12:0] interleave_first;
     logic [12:0] interleave_state [DRM_CHANNELS];
-    logic [12:0] data_cells;
+    logic [7:0]  fac_cell_index;
+    logic [12:0] cell_index;
+    logic        map_start;
     logic        reference_cell;
     logic        reference_ready;
+    logic        fac_cell;
     logic        data_cell;
-    logic        cell_skip;
     logic        carrier_step;
     logic        stage_valid     [4];
     logic        stage_reference [4];
 
-    // PI(i) = (5 PI(i-1) + 2047) mod 8192, values of the frame's data cell
-    // count and above skipped
-    assign interleave_next = 13'(5 * interleave_value + 2047);
-    assign cell_skip       = (state == MAP) && !reference_cell && (interleave_value >= data_cells);
-    assign data_cell       = (state == MAP) && !reference_cell && !cell_skip;
-    assign carrier_step    = (state == MAP) && !cell_skip && (!reference_cell || reference_ready);
+    assign map_start    = (state == CLEAR) && (clear_count == CLEAR_WORDS);
+    assign data_cell    = (state == MAP) && !reference_cell;
+    assign carrier_step = (state == MAP) && (!reference_cell || reference_ready);
 
     always_ff @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -218,9 +225,11 @@ module drm_mapper
         end
     end
 
-    // Interleaver state per channel, restarted at symbol 0. Jobs of one
-    // channel arrive in symbol order, so the value left after symbol s is
-    // the start of symbol s + 1.
+    // Next stored MSC or SDC cell per channel, restarted at symbol 0 and at
+    // the first MSC symbol of position 0. Jobs of one channel arrive in
+    // symbol order, so the value left after symbol s is the start of symbol
+    // s + 1. The registers keep the names of the release's interleaver,
+    // whose flops they reuse.
     always_ff @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int channel = 0; channel < DRM_CHANNELS; channel++) begin
@@ -232,12 +241,17 @@ module drm_mapper
     end
 
     always_ff @(posedge core_clk) begin
-        if (launch) begin
-            interleave_value <= (job_symbol == 6'd0) ? 13'd0 : interleave_state[job_channel];
-        end else if (state == MAP && !reference_cell) begin
-            interleave_value <= interleave_next;
+        if (map_start) begin
+            interleave_value <= interleave_first;
+        end else if (data_cell && !fac_cell) begin
+            interleave_value <= interleave_value + 13'd1;
         end
     end
+
+    // FAC cells come every 16 carriers from carrier 16 to 28, so carrier
+    // bits 7:4 count them from 1 within the symbol
+    assign fac_cell_index = fac_base(job_symbol) + {4'd0, carrier[7:4]};
+    assign cell_index     = fac_cell ? {5'd0, fac_cell_index} : interleave_value;
 
     // ========================================================================
     // Frame position in the super frame
@@ -246,19 +260,28 @@ module drm_mapper
     // the position, read in the first cycle of the clear pass.
     logic        position_read;
     logic [1:0]  frame_position;
-    logic        afs_frame;
     logic        afs_symbol;
     logic [63:0] frame_word;
 
     assign position_read = (state == CLEAR) && (clear_count == 7'd0);
-    assign afs_frame     = (frame_position[1] == frame_position[0]);
     assign afs_symbol    = ((frame_position == 2'd0) && (job_symbol == 6'd4))
                         || ((frame_position == 2'd3) && (job_symbol == 6'd39));
-    assign data_cells    = afs_frame ? CELLS_AFS : CELLS_OTHER;
 
     always_ff @(posedge core_clk) begin
         if ((state == CLEAR) && (clear_count == 7'd3)) begin
             frame_position <= frame_word[61:60];
+        end
+    end
+
+    // The position is known from the fourth cycle of the clear pass, so the
+    // next stored cell is loaded as the pass ends
+    always_comb begin
+        if (job_symbol == 6'd0) begin
+            interleave_first = (frame_position == 2'd0) ? SDC_FIRST : MSC_FIRST;
+        end else if ((job_symbol == 6'd5) && (frame_position == 2'd0)) begin
+            interleave_first = MSC_FIRST;
+        end else begin
+            interleave_first = interleave_state[job_channel];
         end
     end
 
@@ -278,7 +301,7 @@ module drm_mapper
         if (position_read) begin
             cellframe_r_addr <= {job_channel[0], POSITION_WORD};
         end else if (data_cell) begin
-            cellframe_r_addr <= {job_channel[0], interleave_value[12:4]};
+            cellframe_r_addr <= {job_channel[0], cell_index[12:4]};
         end
     end
 
@@ -300,6 +323,17 @@ module drm_mapper
     assign afs_cell       = afs_symbol && (carrier[1:0] == 2'b00);
     assign boosted_cell   = (carrier == 8'd0) || (carrier == 8'd4) || (carrier == 8'd208) || (carrier == 8'd212);
     assign reference_cell = time_cell || gain_cell || afs_cell;
+
+    // FAC cells lie four carriers below the gain references of symbols 5 to
+    // 26 (k = 2 + 4 ((s - 1) mod 4) modulo 16, |k| <= 90), and symbol 26
+    // holds only k = -90, -74 and -58
+    logic fac_symbol;
+    logic fac_last;
+
+    assign fac_symbol = (job_symbol >= 6'd5) && (job_symbol <= 6'd26);
+    assign fac_last   = (job_symbol == 6'd26) ? (carrier <= 8'd48) : (carrier <= 8'd196);
+    assign fac_cell   = fac_symbol && (carrier[1:0] == 2'b00) && (carrier[3:2] == job_symbol[1:0] + 2'd2)
+                     && (carrier >= 8'd16) && fac_last;
 
     // Gain and AFS phase, kept as 16 times the phase modulo 16384 and
     // stepped on every fourth carrier. It rises by a step that grows by
@@ -508,7 +542,7 @@ module drm_mapper
 
     always_ff @(posedge core_clk) begin
         stage_reference[0] <= reference_cell;
-        stage_nibble[0]    <= interleave_value[3:0];
+        stage_nibble[0]    <= cell_index[3:0];
         stage_bin[0]       <= {1'b0, carrier} - KMIN_OFFSET;
         for (int stage = 1; stage < 3; stage++) begin
             stage_reference[stage] <= stage_reference[stage - 1];
@@ -537,8 +571,24 @@ module drm_mapper
     assign reference_i = product_i[15:0];
     assign reference_q = product_q[15:0];
 
+    // Constellation of the carrier in stage 3. Its bin is k modulo 512, so
+    // the FAC rule reads the same on the bin, with |k| <= 90 as bins up to
+    // 90 and from 422, and the three cells of symbol 26 as bins 422 to 454.
+    // Symbols 0 to 4 of position 0 carry the SDC.
+    logic stage_fac;
+    logic stage_fac_range;
+    logic sdc_symbol;
+    logic qam16;
+
+    assign stage_fac_range = (job_symbol == 6'd26) ? ((stage_bin[3] >= 9'd422) && (stage_bin[3] <= 9'd454))
+                                                   : ((stage_bin[3] <= 9'd90) || (stage_bin[3] >= 9'd422));
+    assign stage_fac       = fac_symbol && (stage_bin[3][1:0] == 2'b10) && (stage_bin[3][3:2] == job_symbol[1:0] - 2'd1)
+                          && stage_fac_range;
+    assign sdc_symbol      = (frame_position == 2'd0) && (job_symbol <= 6'd4);
+    assign qam16           = !stage_fac && act_drm_mode[{sdc_symbol, job_channel}];
+
     always_comb begin
-        if (mode16) begin
+        if (qam16) begin
             magnitude_i      = cell_value[2] ? unit : triple;
             magnitude_q      = cell_value[3] ? unit : triple;
             negative_level_i = cell_value[2] ? unit_negative : triple_negative;

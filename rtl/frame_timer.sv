@@ -18,7 +18,7 @@ module frame_timer (
     input  logic [31:0]      cfg_control,
     input  logic [10:0]      cfg_dab_offset,
     input  logic [3:0][10:0] cfg_drm_offset,
-    input  logic [3:0]       cfg_drm_mode,
+    input  logic [7:0]       cfg_drm_mode,
     input  logic [31:0]      cfg_dab_level,
     input  logic [31:0]      cfg_drm_level,
     input  logic [15:0]      cfg_drm_pilot,
@@ -62,13 +62,14 @@ module frame_timer (
 
     // DRM+ cell frame hand-over
     input  logic [3:0]       drm_frame_full,
+    input  logic [3:0][1:0]  drm_frame_position,
     output logic [3:0]       drm_frame_take,
     output logic [3:0]       drm_frame_release,
     output logic [3:0]       drm_frame_abort,
 
     // Active build settings
     output logic [31:0]      act_dab_level,
-    output logic [3:0]       act_drm_mode,
+    output logic [7:0]       act_drm_mode,
     output logic [31:0]      act_drm_level,
     output logic [15:0]      act_drm_pilot
 );
@@ -329,6 +330,10 @@ module frame_timer (
     logic       drm_build;
     logic [3:0] drm_plays;
 
+    logic [3:0]      position_valid;
+    logic [3:0]      position_match;
+    logic [3:0][1:0] position_expected;
+
     assign dab_swap         = advance & dab_at_boundary;
     assign dab_build        = advance & (dab_at_start | (dab_at_boundary & (dab_symbol != DAB_LAST_SYMBOL)));
     assign dab_build_symbol = dab_symbol + 7'd1;
@@ -336,7 +341,35 @@ module frame_timer (
     assign drm_swap   = advance & drm_at_boundary;
     assign drm_build0 = advance & drm_at_build0;
     assign drm_build  = advance & drm_at_boundary & ~drm_at_build0;
-    assign drm_plays  = cfg_control[4:1] & drm_frame_full;
+    assign drm_plays  = cfg_control[4:1] & drm_frame_full & (~position_valid | position_match);
+
+    always_comb begin
+        for (int c = 0; c < 4; c++) begin
+            position_match[c] = drm_frame_position[c] == position_expected[c];
+        end
+    end
+
+    // Super-frame position per channel. A frame that is late keeps the count
+    // running, a wrong position drops it, and the next frame played sets it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            position_valid    <= 4'b0000;
+            position_expected <= '0;
+        end else if (timing_load) begin
+            position_valid <= 4'b0000;
+        end else if (drm_build0) begin
+            for (int c = 0; c < 4; c++) begin
+                if (!cfg_control[c + 1]) begin
+                    position_valid[c] <= 1'b0;
+                end else if (drm_frame_full[c]) begin
+                    position_valid[c]    <= position_match[c] | ~position_valid[c];
+                    position_expected[c] <= drm_frame_position[c] + 2'd1;
+                end else begin
+                    position_expected[c] <= position_expected[c] + 2'd1;
+                end
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

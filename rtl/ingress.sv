@@ -18,7 +18,7 @@ module ingress (
     output logic [31:0]      cfg_control,
     output logic [10:0]      cfg_dab_offset,
     output logic [3:0][10:0] cfg_drm_offset,
-    output logic [3:0]       cfg_drm_mode,
+    output logic [7:0]       cfg_drm_mode,
     output logic [31:0]      cfg_dab_level,
     output logic [31:0]      cfg_drm_level,
     output logic [15:0]      cfg_drm_pilot,
@@ -50,6 +50,7 @@ module ingress (
     output logic [63:0]      cellframe_w_wmask,
     input  logic [1:0]       cellframe_w_gnt,
     output logic [3:0]       drm_frame_full,
+    output logic [3:0][1:0]  drm_frame_position,
     input  logic [3:0]       drm_frame_take,
     input  logic [3:0]       drm_frame_release,
     input  logic [3:0]       drm_frame_abort,
@@ -170,7 +171,7 @@ module ingress (
     logic [5:0]       stage_control;
     logic [10:0]      stage_dab_offset;
     logic [3:0][10:0] stage_drm_offset;
-    logic [3:0]       stage_drm_mode;
+    logic [7:0]       stage_drm_mode;
     logic [31:0]      stage_dab_level;
     logic [31:0]      stage_drm_level;
     logic [15:0]      stage_drm_pilot;
@@ -383,7 +384,7 @@ module ingress (
                 4'd3: stage_drm_offset[1] <= head_data[10:0];
                 4'd4: stage_drm_offset[2] <= head_data[10:0];
                 4'd5: stage_drm_offset[3] <= head_data[10:0];
-                4'd6: stage_drm_mode      <= head_data[3:0];
+                4'd6: stage_drm_mode      <= head_data[7:0];
                 4'd7: stage_dab_level     <= head_data;
                 4'd8: stage_drm_level     <= head_data;
                 4'd9: stage_drm_pilot     <= head_data[15:0];
@@ -443,6 +444,18 @@ module ingress (
                 timing_dab_pos <= stage_dab_pos;
                 timing_drm_pos <= head_data[18:0];
             end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // DRM+ frame position
+    // ------------------------------------------------------------------------
+    // Bits 1:0 of cell 8191 of every frame that is stored
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drm_frame_position <= '0;
+        end else if (last && packet_kind == TYPE_DRM && packet_writes) begin
+            drm_frame_position[packet_channel] <= head_data[29:28];
         end
     end
 

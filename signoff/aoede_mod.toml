@@ -5,6 +5,12 @@
 include = ["signoff/aoede_mod.limits.toml", "signoff/feed_points.toml"]
 design  = "design.json"
 
+# The bench runs of the DRM+ frame position cases simulate 215 to 241 ms of
+# the block. On a synthesised netlist each took 15 to 17 minutes in gatesim,
+# and on a final netlist with its scan flops, tree and repair buffers none
+# ended within the sign-off's 20 minutes, so every time-out is doubled
+patience = 2
+
 # ----------------------------------------------------------------------------
 # Views from the flow
 # ----------------------------------------------------------------------------
@@ -120,17 +126,7 @@ reason = "the assertions run on the unit clock, which is gated off by the job fl
 [[coverage.exclude]]
 module = "ingress"
 text   = ["return (symbol == LAST_SYMBOL) ? FIRST_SYMBOL : symbol + 7'd1;"]
-reason = "reachable, not tested: the expected DAB symbol reaches 76 only after symbols 2 to 75 of a frame, at the earliest 383,008 steps (94 ms) after a start, which is far beyond the time of the bench"
-
-[[coverage.exclude]]
-module = "frame_timer"
-text   = ["if (drm_job_symbol == DRM_LAST_SYMBOL) begin"]
-reason = "reachable, not tested: DRM+ symbol 39 is mapped only 39 symbols after the first played frame starts, at the earliest 409,600 steps (100 ms) after a start, which is far beyond the time of the bench"
-
-[[coverage.exclude]]
-module = "frame_timer"
-text   = ["drm_pending_buffer <= drm_at_boundary ? drm_play_sel : ~drm_play_sel;"]
-reason = "reachable, not tested: a symbol 0 build on a symbol boundary happens only in symbol 39 of a played frame, at the earliest 409,600 steps (100 ms) after a start, which is far beyond the time of the bench"
+reason = "reachable, not tested: the expected DAB symbol reaches 76 only after symbols 2 to 75 of a frame, at the earliest 383,008 steps (94 ms) after a start. Only the bench runs that hold the frame position cases last that long, and they send no DAB symbols"
 
 [[coverage.exclude]]
 module = "ingress"
