@@ -65,6 +65,9 @@ export CLOCK_GATE_MIN_BITS    = 8
 # floorplan.tcl by one sized without the ABC buffers.
 export REMOVE_ABC_BUFFERS  = 1
 export CORE_UTILIZATION    = 56
+# Cell area of the RTL freeze at 4f96402 (run 36), from which the outline is
+# fixed. Later RTL changes are placed into that outline.
+export FREEZE_CELL_AREA_UM2 = 1024395.7
 export CORE_ASPECT_RATIO   = 0.6667
 export CORE_MARGIN         = 10.08
 export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl

@@ -49,9 +49,9 @@ foreach inst [$block getInsts] {
 }
 
 set utilization 0.56
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set core_target [expr {($::env(FREEZE_CELL_AREA_UM2) + $macro_area) / $utilization}]
 
-# The outline follows the RTL freeze that the layout is built from. The core
+# The outline is fixed at the RTL freeze from its cell area. The core
 # is the 3:2 rectangle of the target area, rounded up to whole sites and
 # rows. The die is the smallest exact 3:2 rectangle whose sides lie on the
 # Metal1 to Metal5 track grids (0.48 um across, 0.42 um up, so steps of

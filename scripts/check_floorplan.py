@@ -152,7 +152,7 @@ def signal_pin_centre(inst):
     return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
 
-def check_area(verdict, block, microns):
+def check_area(verdict, block, microns, freeze_cells):
     core, die = block.getCoreArea(), block.getDieArea()
     width, height = core.dx() / microns, core.dy() / microns
     verdict.item("aspect", height > 0 and abs(width / height / ASPECT_RATIO - 1.0) <= ASPECT_TOLERANCE,
@@ -174,13 +174,17 @@ def check_area(verdict, block, microns):
     # The outline of the freeze: the 3:2 core of 56% rounded up to sites and
     # rows, in the smallest exact 3:2 die on the track grids with at least
     # one die step of margin, the core centred. The figures are computed from
-    # the cells counted here; one site or row either way of them stands.
+    # the freeze's cell area stated in the flow settings; one site or row
+    # either way of them stands.
     site = block.getRows()[0].getSite() if block.getRows() else None
     if site is None:
         verdict.item("core_size", False, "no rows in the database")
         return
     site_width, row_height = site.getWidth(), site.getHeight()
-    target = (cells + macros) / (UTILIZATION_PCT / 100.0)
+    if freeze_cells is None:
+        verdict.item("core_size", False, "FREEZE_CELL_AREA_UM2 is not set in the flow settings")
+        return
+    target = (freeze_cells + macros) / (UTILIZATION_PCT / 100.0)
     target_width = math.sqrt(1.5 * target)
     sites = math.ceil(target_width * microns / site_width)
     rows = math.ceil(target_width / 1.5 * microns / row_height)
@@ -188,7 +192,7 @@ def check_area(verdict, block, microns):
     verdict.item("core_size", built_sites.is_integer() and built_rows.is_integer()
                  and abs(built_sites - sites) <= 1 and abs(built_rows - rows) <= 1,
                  f"core {width:.2f} x {height:.2f} um ({built_sites:g} sites, {built_rows:g} rows), "
-                 f"formula {sites * site_width / microns:.2f} x {rows * row_height / microns:.2f} um ({sites} sites, {rows} rows), one either way allowed")
+                 f"formula from the freeze's {freeze_cells / 1e6:.4f} mm2 of cells {sites * site_width / microns:.2f} x {rows * row_height / microns:.2f} um ({sites} sites, {rows} rows), one either way allowed")
 
     track_x, track_y = (round(pitch * microns) for pitch in TRACK_PITCH_UM)
     step_x, step_y = DIE_STEP_TRACKS[0] * track_x, DIE_STEP_TRACKS[1] * track_y
@@ -367,7 +371,8 @@ def main():
     block = database.getChip().getBlock()
     microns = block.getDbUnitsPerMicron()
 
-    check_area(verdict, block, microns)
+    stated = read_settings(args.flow / "config.mk").get("FREEZE_CELL_AREA_UM2") if (args.flow / "config.mk").is_file() else None
+    check_area(verdict, block, microns, float(stated) if stated else None)
     check_macros(verdict, block, microns)
     check_pins(verdict, block, microns)
     check_chains(verdict, block)
