@@ -26,7 +26,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
        FLOW_VARIANT=$(FLOW_VARIANT) SDC_FILE=$(SDC_FILE) \
-       MAC_LANES=$(MAC_LANES) NUM_CORES=8
+       MAC_LANES=$(MAC_LANES) NUM_CORES=12
 
 .PHONY: model bench synth floorplan place congestion cts grt route finish eco route-eco signoff-eco eco-open-nets-test clean ci
 
@@ -237,12 +237,33 @@ ci:
 # Own checks
 # ----------------------------------------------------------------------------
 # Each also runs its planted-fault case, which must fail
-.PHONY: four-state scan-shift clocks utilization rules compliance abstract own-checks check-negative
+.PHONY: four-state reset-paths reset-paths-negative scan-shift clocks utilization rules compliance abstract own-checks check-negative
 
 four-state:
 	scripts/four_state.sh rtl netlist negative
 
 # The chains are shifted on the final database
+# Reset paths of the RTL: no clk flop is cleared asynchronously through
+# uc_rst_n, every flop of a clock is cleared by the same reset ports, and no
+# macro pin or macro clock gate enable sees an asynchronously cleared flop or
+# a reset port. The planted copy (tests/cases/reset_paths/planted.patch puts
+# back both faults) must fail both rules.
+RESET_PATHS_DIR := build/checks/reset_paths
+reset-paths:
+	rm -rf $(RESET_PATHS_DIR)
+	python3 scripts/check_reset_paths.py --design design.json --work $(RESET_PATHS_DIR) --macros 10
+
+reset-paths-negative:
+	rm -rf $(RESET_PATHS_DIR)_planted
+	mkdir -p $(RESET_PATHS_DIR)_planted
+	cp -r rtl $(RESET_PATHS_DIR)_planted/rtl
+	patch -s -p1 -d $(RESET_PATHS_DIR)_planted < tests/cases/reset_paths/planted.patch
+	! python3 scripts/check_reset_paths.py --design design.json --rtl $(RESET_PATHS_DIR)_planted/rtl \
+	    --work $(RESET_PATHS_DIR)_planted/work --macros 10 > $(RESET_PATHS_DIR)_planted/check.log 2>&1
+	grep -q "^reset_crossing FAIL" $(RESET_PATHS_DIR)_planted/check.log
+	grep -q "^macro_reset FAIL" $(RESET_PATHS_DIR)_planted/check.log
+	@echo "RESET PATHS NEGATIVE PASS: the planted RTL fails both rules"
+
 scan-shift:
 	scripts/scan_shift.sh --odb $(RESULTS_DIR)/6_final.odb --negative
 
@@ -332,7 +353,7 @@ abstract:
 # just measured.
 own-checks:
 	@mkdir -p build/checks; failed=""; opened=""; \
-	for check in four-state scan-shift clocks utilization rules compliance abstract; do \
+	for check in four-state reset-paths scan-shift clocks utilization rules compliance abstract; do \
 	    echo "=== $$check"; \
 	    $(MAKE) --no-print-directory $$check > build/checks/$$check.log 2>&1; status=$$?; \
 	    cat build/checks/$$check.log; \
@@ -409,7 +430,7 @@ handoff:
 	ls -l $(HANDOFF_DIR)
 
 signoff-run:
-	signoff run signoff/aoede_mod.toml -j 8 --record --out build/signoff/aoede_mod
+	signoff run signoff/aoede_mod.toml -j 12 --record --out build/signoff/aoede_mod
 
 # The sign-off's rebuilt check compares the abstract and the compliance
 # report with their committed copies, so the hand-off views come first.

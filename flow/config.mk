@@ -20,7 +20,7 @@ export VERILOG_FILES      ?= $(REPO_ROOT)/rtl/aoede_pkg.sv \
 export VERILOG_TOP_PARAMS  = MAC_LANES $(MAC_LANES)
 export SDC_FILE           ?= $(REPO_ROOT)/constraints/func.sdc
 
-export NUM_CORES = 8
+export NUM_CORES = 12
 
 # ----------------------------------------------------------------------------
 # Libraries and corners

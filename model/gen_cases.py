@@ -32,7 +32,9 @@ from aoede_model.top import (DAB_FRAME_STEPS, DAB_GUARD_STEPS, DAB_NULL_STEPS,  
 #                     Action 3 sends nothing and waits until the egress has
 #                     shown [31:0] samples since the last start. Action 4
 #                     sends a header while its request is low; the request
-#                     must stay low.
+#                     must stay low. Action 5 sends a table header that must
+#                     be discarded, and in_ready must stay high to the end of
+#                     its packet.
 #   NAME.expect.hex   32-bit egress words {eg_i, eg_q} from the first sample
 #                     after a start.
 ACTION_SEND    = 0
@@ -40,6 +42,7 @@ ACTION_TAKE    = 1
 ACTION_DISCARD = 2
 ACTION_WAIT    = 3
 ACTION_FORCE   = 4
+ACTION_DROP    = 5
 
 LEAD_ZEROS = 1024
 DRM_START  = 39 * DRM_SYMBOL_STEPS
@@ -71,7 +74,7 @@ def stream_entries(stream):
             continue
         _, first, data, check = item
         action = {None: ACTION_SEND, "take": ACTION_TAKE, "discard": ACTION_DISCARD,
-                  "force": ACTION_FORCE}[check]
+                  "force": ACTION_FORCE, "drop": ACTION_DROP}[check]
         entries.append(action << 33 | int(first) << 32 | data)
     return entries
 
@@ -123,6 +126,25 @@ def tables(registers, prs_words):
             + packet(pk.prs_packet(prs_words)))
 
 
+# Table packets right behind a starting TIMING packet are discarded, so the
+# run keeps the tables it started with. The TWIDDLE table is conjugated and
+# follows back to back, the PRS payload comes one word per egress sample.
+def conjugate_twiddles():
+    return [(word & 0xFFFF0000) | (-word & 0xFFFF) for word in pk.twiddle_words()]
+
+
+def late_twiddle():
+    return packet(pk.twiddle_packet(conjugate_twiddles()), "drop")
+
+
+def late_prs(words):
+    items = [("word", True, pk.prs_packet(words)[0], "drop")]
+    for index, word in enumerate(words):
+        items += wait(index + 1)
+        items += [("word", False, word, None)]
+    return items
+
+
 def drm_frames(generator, channels=range(4), positions=None):
     items = []
     for channel in channels:
@@ -171,6 +193,7 @@ def case_workload(lanes, steps):
     stream += tables(registers, prs)
     stream += drm_frames(generator, positions=range(4))
     stream += packet(pk.timing_packet(True, 0, DRM_START))
+    stream += late_twiddle()
     last_dab = (steps - DAB_NULL_STEPS) // DAB_SYMBOL_STEPS + 2
     for symbol in range(2, last_dab + 1):
         stream += dab_cells(generator, symbol)
@@ -406,6 +429,7 @@ def case_peak(lanes, steps):
         stream = packet(pk.config_packet(registers))
         stream += tables(registers, peak_prs(delay))
         stream += packet(pk.timing_packet(True, 0, 0))
+        stream += late_prs(pk.prs_words_from_phases(pk.standard_prs_phases()))
         model = Modulator(lanes)
         log = PassLog(model.peak)
         samples = model.run(stream, count)

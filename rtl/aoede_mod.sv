@@ -30,6 +30,8 @@ module aoede_mod #(
     logic both_rst_n;
     logic fifo_wr_rst_n;
     logic fifo_rd_rst_n;
+    logic fifo_rd_up;
+    logic fifo_wr_clear;
 
     reset_sync u_reset_sync_core (
         .clk       (clk),
@@ -38,15 +40,16 @@ module aoede_mod #(
         .rst_out_n (core_rst_n)
     );
 
-    // Either reset empties the egress FIFO on both sides
-    assign both_rst_n = rst_n & uc_rst_n;
-
     reset_sync u_reset_sync_fifo_wr (
         .clk       (clk),
-        .rst_in_n  (both_rst_n),
+        .rst_in_n  (rst_n),
         .test_mode (test_mode),
         .rst_out_n (fifo_wr_rst_n)
     );
+
+    // Either reset clears the read side at once: every upconverter-side flop
+    // is reset by it, so no handshake of uc_clk is split
+    assign both_rst_n = rst_n & uc_rst_n;
 
     reset_sync u_reset_sync_fifo_rd (
         .clk       (uc_clk),
@@ -54,6 +57,18 @@ module aoede_mod #(
         .test_mode (test_mode),
         .rst_out_n (fifo_rd_rst_n)
     );
+
+    // The write side is cleared asynchronously only by rst_n. uc_rst_n
+    // reaches it through a synchronizer of clk as a synchronous clear, so
+    // uc_rst_n alone never moves core-side state between clk edges.
+    sync_cell u_sync_fifo_rd_reset (
+        .clk   (clk),
+        .rst_n (fifo_wr_rst_n),
+        .d     (uc_rst_n),
+        .q     (fifo_rd_up)
+    );
+
+    assign fifo_wr_clear = ~fifo_rd_up;
 
     // Scan chains are stitched after synthesis
     assign scan_out = '0;
@@ -496,7 +511,7 @@ module aoede_mod #(
         .rst_n   (core_rst_n),
         .scan_en (scan_en),
         .req     (cellframe_r_req[0] | cellframe_w_req[0]),
-        .we      (~cellframe_r_req[0]),
+        .we      (~cellframe_r_req[0] & cellframe_w_req[0]),
         .addr    (cellframe_r_req[0] ? cellframe_r_addr : cellframe_w_addr),
         .wdata   (cellframe_w_wdata),
         .wmask   (cellframe_w_wmask),
@@ -508,7 +523,7 @@ module aoede_mod #(
         .rst_n   (core_rst_n),
         .scan_en (scan_en),
         .req     (cellframe_r_req[1] | cellframe_w_req[1]),
-        .we      (~cellframe_r_req[1]),
+        .we      (~cellframe_r_req[1] & cellframe_w_req[1]),
         .addr    (cellframe_r_req[1] ? cellframe_r_addr : cellframe_w_addr),
         .wdata   (cellframe_w_wdata),
         .wmask   (cellframe_w_wmask),
@@ -520,7 +535,7 @@ module aoede_mod #(
         .rst_n   (core_rst_n),
         .scan_en (scan_en),
         .req     (dabcell_req | dabcell_w_req),
-        .we      (dabcell_req ? dabcell_we : 1'b1),
+        .we      (dabcell_req ? dabcell_we : dabcell_w_req),
         .addr    (dabcell_req ? dabcell_addr : dabcell_w_addr),
         .wdata   (dabcell_req ? dabcell_wdata : dabcell_w_wdata),
         .wmask   ('1),
@@ -534,7 +549,7 @@ module aoede_mod #(
         .rst_n   (core_rst_n),
         .scan_en (scan_en),
         .req     (twiddle_r_req | twiddle_w_req),
-        .we      (~twiddle_r_req),
+        .we      (~twiddle_r_req & twiddle_w_req),
         .addr    (twiddle_r_req ? twiddle_r_addr : twiddle_w_addr),
         .wdata   (twiddle_w_wdata),
         .wmask   ('1),
@@ -546,7 +561,7 @@ module aoede_mod #(
         .rst_n   (core_rst_n),
         .scan_en (scan_en),
         .req     (kernel_load_gnt ? kernel_w_req : kernel_r_req),
-        .we      (kernel_load_gnt),
+        .we      (kernel_load_gnt & kernel_w_req),
         .addr    (kernel_load_gnt ? kernel_w_addr : kernel_r_addr),
         .wdata   (kernel_w_wdata),
         .wmask   ('1),
@@ -631,6 +646,7 @@ module aoede_mod #(
     egress_fifo u_egress_fifo (
         .wr_clk    (clk),
         .wr_rst_n  (fifo_wr_rst_n),
+        .wr_clear  (fifo_wr_clear),
         .wr_valid  (out_valid),
         .wr_ready  (out_ready),
         .wr_data   (out_data),

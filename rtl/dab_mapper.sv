@@ -75,15 +75,29 @@ module dab_mapper
     logic        finish;
     logic [6:0]  job_symbol;
     logic        core_clk;
+    logic        reset_clock;
+    logic        core_enable;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            active       <= 1'b0;
-            launch       <= 1'b0;
             dab_map_done <= 1'b0;
         end else begin
-            launch       <= dab_map_start & ~active;
             dab_map_done <= finish;
+        end
+    end
+
+    // The gate enable and the memory controls of the core have no
+    // asynchronous clear, so a reset moves the memory pins only at a clock
+    // edge. The gate stays open in reset so that the cleared controls reach
+    // the pins.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            active      <= 1'b0;
+            launch      <= 1'b0;
+            reset_clock <= 1'b1;
+        end else begin
+            launch      <= dab_map_start & ~active;
+            reset_clock <= 1'b0;
             if (dab_map_start & ~active) begin
                 active <= 1'b1;
             end else if (finish) begin
@@ -91,6 +105,8 @@ module dab_mapper
             end
         end
     end
+
+    assign core_enable = active | (reset_clock & ~rst_n);
 
     always_ff @(posedge clk) begin
         if (dab_map_start & ~active) begin
@@ -102,7 +118,7 @@ module dab_mapper
     // finish high, so every core output is low while the clock is stopped.
     clock_gate u_clock_gate (
         .clk       (clk),
-        .enable    (active),
+        .enable    (core_enable),
         .scan_en   (scan_en),
         .gated_clk (core_clk)
     );
@@ -271,7 +287,7 @@ module dab_mapper
     // Port requests. A write-back never meets a fetch read: the reads of the
     // next group go out within four cycles of the group load, and the
     // write-back of the loaded group follows eight or more cycles after it.
-    always_ff @(posedge core_clk or negedge rst_n) begin
+    always_ff @(posedge core_clk) begin
         if (!rst_n) begin
             dabcell_req <= 1'b0;
             dabcell_we  <= 1'b0;
@@ -477,7 +493,7 @@ module dab_mapper
     assign position     = ifft_input_position_2048(map_bin);
     assign pair_carrier = is_carrier(map_bin ^ 11'd256);
 
-    always_ff @(posedge core_clk or negedge rst_n) begin
+    always_ff @(posedge core_clk) begin
         if (!rst_n) begin
             dab_build_req <= 1'b0;
             dab_build_we  <= 1'b0;

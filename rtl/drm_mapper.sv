@@ -100,15 +100,29 @@ module drm_mapper
     logic [5:0]  job_symbol;
     logic [1:0]  job_channel;
     logic        core_clk;
+    logic        reset_clock;
+    logic        core_enable;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            active       <= 1'b0;
-            launch       <= 1'b0;
             drm_map_done <= 1'b0;
         end else begin
-            launch       <= drm_map_start & ~active;
             drm_map_done <= finish;
+        end
+    end
+
+    // The gate enable and the memory controls of the core have no
+    // asynchronous clear, so a reset moves the memory pins only at a clock
+    // edge. The gate stays open in reset so that the cleared controls reach
+    // the pins.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            active      <= 1'b0;
+            launch      <= 1'b0;
+            reset_clock <= 1'b1;
+        end else begin
+            launch      <= drm_map_start & ~active;
+            reset_clock <= 1'b0;
             if (drm_map_start & ~active) begin
                 active <= 1'b1;
             end else if (finish) begin
@@ -116,6 +130,8 @@ module drm_mapper
             end
         end
     end
+
+    assign core_enable = active | (reset_clock & ~rst_n);
 
     always_ff @(posedge clk) begin
         if (drm_map_start & ~active) begin
@@ -128,7 +144,7 @@ module drm_mapper
     // finish high, so every core output is low while the clock is stopped.
     clock_gate u_clock_gate (
         .clk       (clk),
-        .enable    (active),
+        .enable    (core_enable),
         .scan_en   (scan_en),
         .gated_clk (core_clk)
     );
@@ -288,7 +304,7 @@ module drm_mapper
     // ========================================================================
     // Cell frame read
     // ========================================================================
-    always_ff @(posedge core_clk or negedge rst_n) begin
+    always_ff @(posedge core_clk) begin
         if (!rst_n) begin
             cellframe_r_req <= '0;
         end else begin
@@ -613,7 +629,7 @@ module drm_mapper
     assign position     = ifft_input_position_512(stage_bin[3]);
     assign pair_carrier = is_carrier(stage_bin[3] ^ 9'd64);
 
-    always_ff @(posedge core_clk or negedge rst_n) begin
+    always_ff @(posedge core_clk) begin
         if (!rst_n) begin
             drm_build_req <= 1'b0;
             drm_build_we  <= 1'b0;

@@ -6,6 +6,7 @@ module egress_fifo (
     // Write side
     input  logic        wr_clk,
     input  logic        wr_rst_n,
+    input  logic        wr_clear,
     input  logic        wr_valid,
     output logic        wr_ready,
     input  logic [31:0] wr_data,
@@ -40,9 +41,12 @@ module egress_fifo (
     // ------------------------------------------------------------------------
     // Write pointer
     // ------------------------------------------------------------------------
-    // write_open keeps wr_ready low for the whole write-side reset
+    // write_open keeps wr_ready low for the whole write-side reset and clear.
+    // wr_clear itself closes the write side in its first cycle, the cycle in
+    // which the synchronized read pointer can already show the read side
+    // emptied.
     assign full           = wr_gray == {~rd_gray_synced[4:3], rd_gray_synced[2:0]};
-    assign wr_ready       = write_open & ~full;
+    assign wr_ready       = write_open & ~full & ~wr_clear;
     assign write          = wr_valid & wr_ready;
 
     // The top count bit is the Gray pointer's own top bit. A separate flop
@@ -50,8 +54,13 @@ module egress_fifo (
     assign wr_count       = {wr_gray[4], wr_index};
     assign wr_count_next  = wr_count + 5'd1;
 
+    // wr_clear is uc_rst_n seen through a synchronizer of wr_clk
     always_ff @(posedge wr_clk or negedge wr_rst_n) begin
         if (!wr_rst_n) begin
+            write_open <= 1'b0;
+            wr_index   <= '0;
+            wr_gray    <= '0;
+        end else if (wr_clear) begin
             write_open <= 1'b0;
             wr_index   <= '0;
             wr_gray    <= '0;

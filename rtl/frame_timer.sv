@@ -94,6 +94,7 @@ module frame_timer (
     localparam logic [1:0] MODE_STOPPED = 2'd0;
     localparam logic [1:0] MODE_FLUSH   = 2'd1;
     localparam logic [1:0] MODE_RUN     = 2'd2;
+    localparam logic [1:0] MODE_CLEAR   = 2'd3;
 
     localparam logic [1:0] JOB_IDLE      = 2'd0;
     localparam logic [1:0] JOB_MAP       = 2'd1;
@@ -118,6 +119,9 @@ module frame_timer (
                       | (flush_done & timing_run);
     assign advance    = (mode == MODE_RUN) & step_take & ~timing_load;
 
+    // A restart after a flush waits one cycle in MODE_CLEAR, the cycle in
+    // which the ingress empties the stores, so the first step never sees a
+    // frame or symbol stored before the TIMING packet.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mode        <= MODE_STOPPED;
@@ -127,9 +131,11 @@ module frame_timer (
             if (timing_load && mode != MODE_STOPPED) begin
                 mode <= MODE_FLUSH;
             end else if (load) begin
-                mode <= MODE_RUN;
+                mode <= flush_done ? MODE_CLEAR : MODE_RUN;
             end else if (flush_done) begin
                 mode <= MODE_STOPPED;
+            end else if (mode == MODE_CLEAR) begin
+                mode <= MODE_RUN;
             end
         end
     end
@@ -371,7 +377,10 @@ module frame_timer (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The buffer roles and the IFFT target steer the symbol buffer pins and
+    // have no asynchronous clear, so a reset moves those pins only at a clock
+    // edge
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             dab_play_sel <= 1'b0;
             drm_play_sel <= 1'b0;
@@ -600,7 +609,7 @@ module frame_timer (
     assign dab_ifft_grant = ifft_free & (dab_job == JOB_IFFT_WAIT);
     assign drm_ifft_grant = ifft_free & (drm_job == JOB_IFFT_WAIT) & ~dab_ifft_grant;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             ifft_start   <= 1'b0;
             ifft_size    <= 1'b0;

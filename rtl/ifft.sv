@@ -35,34 +35,51 @@ module ifft (
     logic       job_size;
     logic [1:0] job_channel;
     logic       unit_clk;
+    logic       reset_clock;
+    logic       unit_enable;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            active      <= 1'b0;
-            launch      <= 1'b0;
             ifft_done   <= 1'b0;
             job_size    <= 1'b0;
             job_channel <= '0;
         end else begin
-            launch    <= ifft_start & ~active;
             ifft_done <= 1'b0;
             if (ifft_start && !active) begin
-                active      <= 1'b1;
                 job_size    <= ifft_size;
                 job_channel <= ifft_channel;
             end else if (finish) begin
-                active    <= 1'b0;
                 ifft_done <= 1'b1;
             end
         end
     end
 
-    assign ifft_busy = active;
+    // The gate enable and the macro controls below have no asynchronous
+    // clear, so a reset moves the memory pins only at a clock edge. The gate
+    // stays open in reset so that the cleared controls reach the pins.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            active      <= 1'b0;
+            launch      <= 1'b0;
+            reset_clock <= 1'b1;
+        end else begin
+            launch      <= ifft_start & ~active;
+            reset_clock <= 1'b0;
+            if (ifft_start && !active) begin
+                active <= 1'b1;
+            end else if (finish) begin
+                active <= 1'b0;
+            end
+        end
+    end
+
+    assign unit_enable = active | (reset_clock & ~rst_n);
+    assign ifft_busy   = active;
 
     // Everything below runs only while a job is active
     clock_gate u_clock_gate (
         .clk       (clk),
-        .enable    (active),
+        .enable    (unit_enable),
         .scan_en   (scan_en),
         .gated_clk (unit_clk)
     );
@@ -218,7 +235,7 @@ module ifft (
         end
     end
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk) begin
         if (!rst_n) begin
             twiddle_r_req <= 1'b0;
         end else begin
@@ -534,7 +551,7 @@ module ifft (
     // ========================================================================
     assign ifft_mem_wmask = '1;
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk) begin
         if (!rst_n) begin
             ifft_mem_req <= 1'b0;
             ifft_mem_we  <= 1'b0;

@@ -166,6 +166,7 @@ module ingress (
     logic             packet_slot;
     logic             packet_claimed;
     logic             packet_enabled;
+    logic             start_pending;
 
     // Staged configuration and timing words
     logic [5:0]       stage_control;
@@ -339,6 +340,10 @@ module ingress (
     // ------------------------------------------------------------------------
     // Packet state
     // ------------------------------------------------------------------------
+    // A starting TIMING packet reaches the timer one cycle after its last
+    // word, and a table header parsed in that cycle is refused as if running
+    assign start_pending = timing_load & timing_run;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             packet_kind    <= KIND_NONE;
@@ -354,7 +359,7 @@ module ingress (
                 packet_channel <= head_data[25:24];
                 packet_slot    <= head_data[16];
                 packet_claimed <= head_take;
-                packet_enabled <= ~(((header_kind == TYPE_TWIDDLE) | (header_kind == TYPE_PRS)) & running);
+                packet_enabled <= ~(((header_kind == TYPE_TWIDDLE) | (header_kind == TYPE_PRS)) & (running | start_pending));
             end else if (last) begin
                 packet_kind    <= KIND_NONE;
                 packet_claimed <= 1'b0;
@@ -499,7 +504,9 @@ module ingress (
                       & (packet_kind != TYPE_CONFIG)
                       & (packet_kind != TYPE_TIMING);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The write stage drives the macro ports and has no asynchronous clear,
+    // so a reset moves the macro pins only at a clock edge
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_valid <= 1'b0;
             write_last  <= 1'b0;

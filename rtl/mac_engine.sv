@@ -52,18 +52,27 @@ module mac_engine
     logic gated_clk;
     logic clock_enable;
     logic engine_busy;
+    logic reset_clock;
+    logic gate_enable;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The gate enable and the play requests have no asynchronous clear, so a
+    // reset moves the memory pins only at a clock edge. The gate stays open
+    // in reset so that the cleared requests reach the pins.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             clock_enable <= 1'b0;
+            reset_clock  <= 1'b1;
         end else begin
             clock_enable <= step_valid || engine_busy;
+            reset_clock  <= 1'b0;
         end
     end
 
+    assign gate_enable = clock_enable | (reset_clock & ~rst_n);
+
     clock_gate u_clock_gate (
         .clk       (clk),
-        .enable    (clock_enable),
+        .enable    (gate_enable),
         .scan_en   (scan_en),
         .gated_clk (gated_clk)
     );
@@ -175,17 +184,23 @@ module mac_engine
     assign drm_read = mac_drm_read(MAC_LANES, take_drm_n0[0], read_count);
     assign drm_word = take_drm_n0[8:1] - 8'(drm_read[2:0]);
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk) begin
         if (!rst_n) begin
             dab_play_req <= 1'b0;
             drm_play_req <= 1'b0;
-            dab_read_d1  <= 1'b0;
-            drm_read_d1  <= 1'b0;
         end else begin
             dab_play_req <= read_busy && dab_read[5] && take_dab_on;
             drm_play_req <= read_busy && drm_read[5] && (|take_drm_on);
-            dab_read_d1  <= dab_play_req;
-            drm_read_d1  <= drm_play_req;
+        end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dab_read_d1 <= 1'b0;
+            drm_read_d1 <= 1'b0;
+        end else begin
+            dab_read_d1 <= dab_play_req;
+            drm_read_d1 <= drm_play_req;
         end
     end
 

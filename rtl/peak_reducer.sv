@@ -317,18 +317,27 @@ module peak_reducer (
     // Stage 0 drives both macros, stage 2 has their data and stage 6 writes
     // back. The slot of a composite sample takes one loop position, so the
     // drain read uses port A at stage 0 and the new sample port B at stage 6.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The macro controls and the slot chain, which picks the port B data,
+    // have no asynchronous clear, so a reset moves the macro pins only at a
+    // clock edge.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             win_a_req    <= 1'b0;
             kernel_r_req <= 1'b0;
             win_b_req    <= 1'b0;
-            loop_valid   <= '0;
             slot         <= '0;
         end else begin
             win_a_req    <= slot_go ? quarter_valid[refill_quarter] : issue_loop;
             kernel_r_req <= issue_loop & (engine_state == PASS);
             win_b_req    <= slot[5] | (loop_valid[5] & write[5] & ~apply_clear);
             slot         <= {slot[5:0], slot_go};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            loop_valid <= '0;
+        end else begin
             if (apply_clear) begin
                 loop_valid <= '0;
             end else begin
@@ -422,7 +431,7 @@ module peak_reducer (
     // ------------------------------------------------------------------------
     // A load is granted only between quarter periods' work, and a period that
     // starts during a load, or after a cut one, runs no pass.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             kernel_load_gnt <= 1'b0;
         end else begin

@@ -64,13 +64,19 @@ module symbol_store (
     logic [9:0]  drm_any_addr;
     logic [63:0] drm_any_wdata;
     logic [63:0] drm_any_wmask;
-    logic [1:0]  dab_sel_delay;
-    logic [1:0]  drm_sel_delay;
-    logic [1:0]  target_delay;
+    logic        ifft_read;
+    logic        dab_read_sel;
+    logic        drm_read_sel;
+    logic [1:0]  ifft_read_sel;
+    logic [2:0]  read_pending;
+    logic        dab_data_sel;
+    logic        drm_data_sel;
+    logic [1:0]  ifft_data_sel;
 
     // Build requester per class
-    assign dab_ifft = ifft_mem_req & ~ifft_target;
-    assign drm_ifft = ifft_mem_req & ifft_target;
+    assign dab_ifft  = ifft_mem_req & ~ifft_target;
+    assign drm_ifft  = ifft_mem_req & ifft_target;
+    assign ifft_read = ifft_mem_req & ~ifft_mem_we;
 
     assign dab_any_req   = dab_build_req | dab_ifft;
     assign dab_any_we    = dab_ifft ? ifft_mem_we    : dab_build_we;
@@ -105,29 +111,44 @@ module symbol_store (
         end
     end
 
-    // Read data follows the roles of two cycles earlier, so a swap never
-    // hands a requester the other buffer's word.
+    // Read data select
+    // Each select takes the macro of a read as its data arrives and holds it
+    // until the next read's data, so a role swap in between never hands a
+    // reader another macro's word.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            dab_sel_delay <= 2'b00;
-            drm_sel_delay <= 2'b00;
-            target_delay  <= 2'b00;
+            dab_read_sel  <= 1'b0;
+            drm_read_sel  <= 1'b0;
+            ifft_read_sel <= 2'd0;
+            read_pending  <= 3'b000;
+            dab_data_sel  <= 1'b0;
+            drm_data_sel  <= 1'b0;
+            ifft_data_sel <= 2'd0;
         end else begin
-            dab_sel_delay <= {dab_sel_delay[0], dab_play_sel};
-            drm_sel_delay <= {drm_sel_delay[0], drm_play_sel};
-            target_delay  <= {target_delay[0], ifft_target};
+            if (dab_play_req) begin
+                dab_read_sel <= dab_play_sel;
+            end
+            if (drm_play_req) begin
+                drm_read_sel <= drm_play_sel;
+            end
+            if (ifft_read) begin
+                ifft_read_sel <= ifft_target ? {1'b1, ~drm_play_sel} : {1'b0, ~dab_play_sel};
+            end
+            read_pending <= {ifft_read, drm_play_req, dab_play_req};
+            if (read_pending[0]) begin
+                dab_data_sel <= dab_read_sel;
+            end
+            if (read_pending[1]) begin
+                drm_data_sel <= drm_read_sel;
+            end
+            if (read_pending[2]) begin
+                ifft_data_sel <= ifft_read_sel;
+            end
         end
     end
 
-    assign dab_play_rdata = dab_sel_delay[1] ? mem_rdata[1] : mem_rdata[0];
-    assign drm_play_rdata = drm_sel_delay[1] ? mem_rdata[3] : mem_rdata[2];
-
-    always_comb begin
-        if (target_delay[1]) begin
-            ifft_mem_rdata = drm_sel_delay[1] ? mem_rdata[2] : mem_rdata[3];
-        end else begin
-            ifft_mem_rdata = dab_sel_delay[1] ? mem_rdata[0] : mem_rdata[1];
-        end
-    end
+    assign dab_play_rdata = mem_rdata[{1'b0, dab_data_sel}];
+    assign drm_play_rdata = mem_rdata[{1'b1, drm_data_sel}];
+    assign ifft_mem_rdata = mem_rdata[ifft_data_sel];
 
 endmodule

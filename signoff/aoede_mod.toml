@@ -56,6 +56,13 @@ modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so in shift both pins drive the flops' clear pins directly and are timed as ordinary inputs"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["uc_rst_n"]
+to     = ["u_sync_fifo_rd_reset*"]
+modes  = ["func"]
+reason = "uc_rst_n reaches the FIFO write side only as a synchronous clear, through two flops of clk"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "uc_rst_n"]
 modes  = ["func"]

@@ -20,6 +20,9 @@ module aoede_mod_tb;
     localparam int  STOP_SETTLE   = 16;
     localparam int  LEAD_SAMPLES  = 1024;
 
+    // Egress sample that opens DAB symbol 2 after a start at DAB position 0
+    localparam int  DAB_SYMBOL2   = LEAD_SAMPLES + 2 * (5312 + 5104);
+
     localparam logic [31:0] TIMING_HEADER = 32'h7000_0002;
 
     localparam logic [2:0] ACTION_SEND    = 3'd0;
@@ -27,6 +30,7 @@ module aoede_mod_tb;
     localparam logic [2:0] ACTION_DISCARD = 3'd2;
     localparam logic [2:0] ACTION_WAIT    = 3'd3;
     localparam logic [2:0] ACTION_FORCE   = 3'd4;
+    localparam logic [2:0] ACTION_DROP    = 3'd5;
 
     // ------------------------------------------------------------------------
     // Design under test
@@ -80,6 +84,7 @@ module aoede_mod_tb;
     bit          gaps;
     bit          check_underflow;
     int          target_samples;
+    int          figure_last;
     int          errors;
     bit          finished;
 
@@ -148,6 +153,12 @@ module aoede_mod_tb;
     bit          hold_high;
     int          hold_bit;
     int          hold_words;
+    bit          dropping;
+    int          drop_words;
+    bit          cleanup_wait;
+    bit          cleanup_low;
+    int          timing_delay;
+    int          timing_wait;
     int          egress_index;
 
     // Stop by a TIMING packet with run = 0, then replay of the whole case
@@ -165,11 +176,12 @@ module aoede_mod_tb;
     int          stop_index;
     int          replay_base;
 
-    // run = 0, or run = 1 at DAB and DRM+ position 0 for a restart
+    // run = 0, or run = 1 at DAB position 1 and DRM+ position 0 for a
+    // restart, after which no build job runs
     function automatic logic [31:0] stop_word(int index);
         if (index == 0)
             return TIMING_HEADER;
-        return (index == 1 && restart) ? 32'h8000_0000 : 32'h0;
+        return (index == 1 && restart) ? 32'h8000_0001 : 32'h0;
     endfunction
 
     function automatic int request_bit(logic [31:0] word);
@@ -191,8 +203,15 @@ module aoede_mod_tb;
             first_after_reset = 1'b1;
             check_pending     = 1'b0;
             hold_high         = 1'b0;
+            dropping          = 1'b0;
+            cleanup_wait      = 1'b0;
             stop_state        = STOP_IDLE;
         end else begin
+
+            // A table packet that the block does not take leaves at full rate
+            if (dropping && !in_ready)
+                fail($sformatf("in_ready fell during a discarded table packet (header %0d)",
+                               entry_index - 1));
 
             // Request after an accepted header
             if (check_pending) begin
@@ -226,9 +245,28 @@ module aoede_mod_tb;
                 if (entry[32]) begin
                     last_header_type = entry[31:28];
                     hold_high = 1'b0;
+                    dropping  = 1'b0;
                 end
                 if (hold_high)
                     hold_words--;
+                if (dropping) begin
+                    drop_words--;
+                    dropping = drop_words > 0;
+                end
+                if (action == ACTION_DROP) begin
+                    drop_words = int'(entry[15:0]);
+                    dropping   = drop_words > 0;
+                end
+                if (entry[32] && restart && entry[31:28] == TIMING_HEADER[31:28]) begin
+                    cleanup_wait = 1'b1;
+                    cleanup_low  = 1'b0;
+                    timing_wait  = 0;
+                    // Each repeat starts the sequence again. Up to its DAB
+                    // null symbol end every sample of it and of the run
+                    // before is zero, so the count restarts here.
+                    if (stop_switched)
+                        egress_index = 0;
+                end
                 if (action == ACTION_TAKE || action == ACTION_DISCARD || action == ACTION_FORCE) begin
                     check_pending = 1'b1;
                     check_bit     = request_bit(entry[31:0]);
@@ -250,9 +288,19 @@ module aoede_mod_tb;
                 if (stop_wait == STOP_SETTLE)
                     stop_state = STOP_WAIT_REQ;
             end else if (stop_state == STOP_WAIT_REQ && in_req == 5'b11111) begin
-                stop_state  = STOP_IDLE;
-                entry_index = restart ? stream_count + 1 : 1;
-                replay_base = egress_index;
+                stop_state       = STOP_IDLE;
+                entry_index      = 1;
+                replay_base      = egress_index;
+                last_header_type = 4'd0;
+            end
+
+            // After a TIMING packet of the replay, which the block receives
+            // while running, the next header waits for the clean-up to end
+            if (cleanup_wait) begin
+                if (in_req == 5'b0)
+                    cleanup_low = 1'b1;
+                else if (cleanup_low && in_req == 5'b11111)
+                    cleanup_wait = 1'b0;
             end
 
             // Present the next word
@@ -278,6 +326,12 @@ module aoede_mod_tb;
                     if (action == ACTION_WAIT) begin
                         if (egress_index >= int'(entry[31:0]))
                             entry_index++;
+                    end else if (cleanup_wait && entry[32]) begin
+                        in_valid <= 1'b0;
+                    end else if (restart && entry[32] && entry[31:28] == TIMING_HEADER[31:28]
+                                 && timing_wait < timing_delay) begin
+                        in_valid <= 1'b0;
+                        timing_wait++;
                     end else if (gaps && !first_after_reset && random_range(0, 2) == 0) begin
                         in_valid <= 1'b0;
                     end else if ((action == ACTION_TAKE || action == ACTION_DISCARD)
@@ -315,6 +369,18 @@ module aoede_mod_tb;
                 fail("in_req is not zero during rst_n");
         end
         rst_seen <= !rst_n;
+    end
+
+    // A request bit falls only in the cycle after a header was accepted, or
+    // with all five bits during a reset or the clean-up after a TIMING packet
+    logic [4:0] previous_req;
+    bit         header_accepted;
+
+    always @(posedge clk) begin
+        if (rst_n && powered && in_req !== 5'b0 && (previous_req & ~in_req) != 5'b0 && !header_accepted)
+            fail($sformatf("in_req fell from %05b to %05b with no header accepted", previous_req, in_req));
+        previous_req    <= in_req;
+        header_accepted <= in_valid && in_ready && in_first;
     end
 
     // ------------------------------------------------------------------------
@@ -447,7 +513,7 @@ module aoede_mod_tb;
                 figure_uc_start  = uc_cycles;
                 figure_clk_start = clk_cycles;
             end
-            if (egress_index == target_samples) begin
+            if (egress_index == figure_last) begin
                 figure_uc_end  = uc_cycles;
                 figure_clk_end = clk_cycles;
             end
@@ -608,6 +674,14 @@ module aoede_mod_tb;
         core_rst_seen_uc = 1'b0;
         check_pending    = 1'b0;
         hold_high        = 1'b0;
+        dropping         = 1'b0;
+        drop_words       = 0;
+        cleanup_wait     = 1'b0;
+        cleanup_low      = 1'b0;
+        timing_delay     = 0;
+        timing_wait      = 0;
+        previous_req     = 5'b0;
+        header_accepted  = 1'b0;
         stop_request     = 1'b0;
         restart          = 1'b0;
         stop_sent        = 1'b0;
@@ -656,12 +730,14 @@ module aoede_mod_tb;
         check_underflow = 1'b1;
         case_name       = "workload";
         target_samples  = 0;
+        figure_last     = 0;
 
         if (test_name == "throughput") begin
             uc_period       = FAST_UC;
             check_underflow = 1'b0;
-            target_samples  = 16000;
+            target_samples  = DAB_SYMBOL2 + 400;
             figure_first    = 12000;
+            figure_last     = 16000;
         end else if (test_name == "protocol") begin
             case_name = "protocol";
             gaps      = 1'b1;
@@ -684,6 +760,8 @@ module aoede_mod_tb;
             target_samples = compare_from + expect_count;
         if (figure_first < 0)
             figure_first = STARTUP;
+        if (figure_last == 0)
+            figure_last = target_samples;
         $display("test %s: case %s, %0d stream entries, %0d samples, clk %0.3f ns, uc_clk %0.3f ns, seed %0d",
                  test_name, case_name, stream_count, expect_count, clk_period, uc_period, seed);
 
@@ -729,6 +807,8 @@ module aoede_mod_tb;
             run_both_resets();
         else
             wait_samples(target_samples);
+        if (test_name == "throughput")
+            run_restart();
         if (test_name == "eco1")
             run_further_cases();
         finished = 1'b1;
@@ -738,13 +818,13 @@ module aoede_mod_tb;
             if (figure_uc_end <= figure_uc_start)
                 fail("no window for uc_cycles_per_sample");
             $display("FIGURE uc_cycles_per_sample %0.3f",
-                     real'(figure_uc_end - figure_uc_start) / real'(target_samples - figure_first));
+                     real'(figure_uc_end - figure_uc_start) / real'(figure_last - figure_first));
         end
         if (test_name == "throughput") begin
             if (figure_clk_end <= figure_clk_start)
                 fail("no window for core_cycles_per_sample");
             $display("FIGURE core_cycles_per_sample %0.3f",
-                     real'(figure_clk_end - figure_clk_start) / real'(target_samples - figure_first));
+                     real'(figure_clk_end - figure_clk_start) / real'(figure_last - figure_first));
         end
 
         if (errors == 0) begin
@@ -824,7 +904,13 @@ module aoede_mod_tb;
             uc_reset_and_resync(reset_length());
             wait_samples(egress_index + 120);
         end
-        wait_samples(egress_index + 200);
+
+        // The FIFO refills for about 170 steps after the release, so the
+        // engine takes its steps back to back across the DAB symbol boundary.
+        // The engine runs 16 samples ahead of the egress with a full FIFO.
+        wait_samples(DAB_SYMBOL2 - 1024 - 16 - 100);
+        uc_reset_and_resync(reset_length());
+        wait_samples(DAB_SYMBOL2 + 200);
     endtask
 
     // test_mode high: both resets bypass their synchronizers, and the FIFO
@@ -859,13 +945,38 @@ module aoede_mod_tb;
         stop_request  = 1'b1;
         wait (stop_switched);
 
-        // Restart by TIMING with run = 1 once the builds of the replay are
-        // over, so that the first step comes while old samples are still in
-        // the engine. The new run is silent up to the DAB null symbol end.
+        // Restart once the builds of the replay are over, so that the first
+        // step comes while old samples are still in the engine
         wait_samples(first_nonzero + 1200);
+        run_restart();
+    endtask
+
+    // Restart by TIMING with run = 1, after which the new run stays silent.
+    // The replay then stores the DRM+ frames while running, and its own
+    // TIMING packet restarts at DRM+ position 399,360 with no job to wait
+    // for. The first step hands over the stores that the clean-up has just
+    // emptied, so every request must stay high. Whether the engine takes
+    // that step at once depends on the phase of its step, so the TIMING
+    // packet is delayed by a growing number of cycles on each repeat. In the
+    // runs at the nominal uc_clk a uc_clk reset during the last frame lets
+    // the engine run unheld.
+    localparam int RESTARTS = 24;
+
+    task automatic run_restart();
         stop_switched = 1'b0;
         restart       = 1'b1;
-        stop_request  = 1'b1;
+        for (int k = 0; k < RESTARTS; k++) begin
+            timing_delay = k;
+            stop_request = 1'b1;
+            wait (!stop_request && stop_state == STOP_IDLE);
+            wait (last_header_type == 4'd3 && in_req[4:1] == 4'b0000);
+            if (uc_period == UC_PERIOD)
+                uc_reset_and_resync(reset_length());
+            wait (last_header_type == TIMING_HEADER[31:28]);
+            wait (last_header_type == 4'd2);
+            $display("restart %0d: DRM+ frames stored, TIMING at DRM+ position 399,360 held %0d cycles",
+                     k, timing_delay);
+        end
         wait (stop_switched);
         wait_samples(LEAD_SAMPLES + 200);
         if (stop_state != STOP_IDLE)
