@@ -152,9 +152,10 @@ The core is therefore paced by the egress FIFO in normal operation.
 Both resets are asserted asynchronously and released through a two-flop
 synchronizer of their own clock. A reset must be held low for at least four
 ``uc_clk`` periods (123 ns), which covers the synchronizers and the FIFO
-pointer clearing of both clocks. A reset of either domain also resets both
-sides of the egress FIFO through a synchronized copy, so a reset of one
-domain alone always empties the FIFO.
+pointer clearing of both clocks. Either reset clears the read side of the
+egress FIFO at once. ``rst_n`` also clears the write side at once, and
+``uc_rst_n`` clears it through a two-flop synchronizer of ``clk``, so a reset
+of one domain alone always empties the FIFO.
 
 The effect of each reset is listed in the table below.
 
@@ -189,11 +190,10 @@ The effect of each reset is listed in the table below.
      - As ``rst_n`` alone
 
 While ``rst_n`` is low, ``in_ready`` and ``in_req`` are low and no word is
-taken. ``in_ready`` rises no earlier than the third ``clk`` edge after
-``rst_n`` rises, and ``in_req`` is ``5'b11111`` within three further cycles
-whatever the settings. A word offered in the first cycle after the release
-is taken only when ``in_ready`` is high in that cycle. ``eg_valid`` is low
-while ``uc_rst_n`` or ``rst_n`` is low.
+taken. ``in_ready`` and ``in_req`` (``5'b11111``) rise together at the third
+or fourth ``clk`` edge after ``rst_n`` rises. A word offered in the first
+cycle after the release is taken only when ``in_ready`` is high in that
+cycle. ``eg_valid`` is low while ``uc_rst_n`` or ``rst_n`` is low.
 
 4 Packet format
 ===============
@@ -320,9 +320,11 @@ The ingress holds up to four words ahead of the parser, so ``in_ready`` is a
 register output and can stay high for a continuous stream. It falls when the
 buffer fills, which happens while a write waits for a memory that a mapper is
 using, or while a KERNEL payload waits for the peak reducer (section 9). A
-packet that the block does not take (an unrequested cell packet, a table
-packet while running) is still taken off the stream at full rate and
-discarded, so it never stalls the stream.
+DAB_CELLS word waits for the DAB mapper for at most 4 ``clk`` cycles and a
+DRM_FRAME word for the DRM+ mapper for at most 15, so ``in_ready`` is low for
+at most that long at a time. A packet that the block does not take (an
+unrequested cell packet, a table packet while running) is still taken off
+the stream at full rate and discarded, so it never stalls the stream.
 
 5 Configuration registers
 =========================
@@ -531,25 +533,28 @@ the block then stays stopped. With run = 1 it starts again as in 7.1 once
 the following clean-up has finished:
 
 1. Build jobs that have not started are dropped, and jobs already running
-   on the mappers or the IFFT run to their end (at most one IFFT of 8,223
-   cycles).
+   on the mappers or the IFFT run to their end.
 2. Every cell store is emptied and the expected DAB symbol number is set to
    2.
 3. ``in_req`` is ``5'b00000`` from the second cycle after the TIMING
-   packet is parsed until the clean-up ends, then rises to ``5'b11111``.
+   packet is parsed until the clean-up ends, then rises to ``5'b11111``,
+   except that the bit of a cell packet still arriving stays low until its
+   last word. It rises at most 8,227 ``clk`` cycles after the TIMING packet
+   is parsed.
 
 The symbol buffers keep their play and build roles through the clean-up.
 A job dropped half way leaves its buffer partly written, but every buffer
 is built again after the start before it plays. Composite samples of steps
 made before the stop still leave through the old window, and the window
-restarts after the last of them.
+restarts after the last of them. A run of n steps gives exactly 2n samples
+at the egress. Its last 1,024 composite samples, still in the window, never
+leave.
 
 A cell packet whose header follows such a TIMING packet in the stream is
 discarded, even if its ``in_req`` bit was still high when its header was
 accepted. The encoder should wait for ``in_req`` to rise before sending
 cells again. The composite stream pauses during the clean-up, so the
-upconverter sees underflow (``eg_valid`` low) for up to about 9,000 ``clk``
-cycles.
+upconverter sees underflow (``eg_valid`` low) for about as long.
 
 7.3 Table loading
 -----------------
@@ -558,8 +563,10 @@ TWIDDLE and PRS packets are taken only while the block is stopped. From a
 TIMING packet received while running until the last job of the clean-up of
 7.2 has finished they are taken off the stream and discarded, as they are
 at every other time. After a TIMING packet with run = 0 the block is
-stopped once ``in_req`` has risen again. KERNEL packets are taken at any
-time (section 9).
+stopped once ``in_req`` has risen again. A TWIDDLE or PRS packet whose
+header is accepted within 8 ``clk`` cycles before ``in_req`` rises can be
+taken or discarded. The order is free. KERNEL packets are taken at any time
+(section 9).
 
 8 Output
 ========
@@ -575,7 +582,9 @@ The peak reducer delays the composite by exactly 1,024 samples, and after a
 start its window is invalid, so the first 1,024 composite samples after every
 start are zero. Signals that have not yet reached their frame start add
 zeros of their own (section 7.1). While the block is stopped no samples are
-produced, the FIFO runs empty and every slot is an underflow.
+produced and every slot is an underflow. Samples written since a reset of
+either domain wait until the FIFO holds 8, so up to 7 samples of a run
+stopped before that leave at the head of the next run.
 
 9 Concurrent requests
 =====================
@@ -617,6 +626,9 @@ as in the table below.
        slot. Which one depends on the cycle and the order is free.
    * - DRM+ frame completed at the moment symbol 0 is built
      - The frame is discarded and the channel is silent for that frame.
+       This holds for a frame whose last word is accepted within 8 ``clk``
+       cycles plus any stall of the stream before the build. The order is
+       free there.
    * - CONFIG changed mid-symbol or mid-frame
      - The pending set changes in one cycle and each item takes effect at
        its next adoption point (section 5). Symbols and frames that are
@@ -635,8 +647,11 @@ as in the table below.
    * - TIMING packet while stopped with run = 0
      - No effect.
    * - A second TIMING packet during the clean-up of 7.2
-     - The last one received decides between stop and restart and the
-       positions.
+     - The last one parsed before the clean-up ends decides between stop
+       and restart and the positions. One whose last word is accepted
+       within 8 ``clk`` cycles before ``in_req`` rises can be parsed after
+       the end, and then stops the run just started, with a clean-up of its
+       own.
    * - Reset of one domain during a transfer between the clocks
      - The FIFO is emptied on both sides, samples in it are lost, and no
        partial sample reaches ``eg_i``, ``eg_q``. The read side waits for

@@ -349,9 +349,9 @@ exactly 32768. The halfband is a 31-tap windowed sinc with a Kaiser window of
 beta 6, with the odd taps scaled to sum to 16384 (g0 takes the residue).
 
 The DAB filter passes 768 kHz and stops from 1280 kHz, and the DRM+ filter
-passes 47.3 kHz and stops from 180.26 kHz, both at 4.096 Msps. The halfband
-passes 1536 kHz and stops from 2560 kHz at 8.192 Msps. The figures below were
-computed from the quantized coefficients by
+passes 47.3 kHz and stops from 4096/18 − 47.3 kHz (180.2556 kHz), both at
+4.096 Msps. The halfband passes 1536 kHz and stops from 2560 kHz at
+8.192 Msps. The figures below were computed from the quantized coefficients by
 ``python3 model/gen_tables.py --report`` (passband ripple peak to peak,
 stopband attenuation relative to unit passband gain).
 

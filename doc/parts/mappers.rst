@@ -173,7 +173,13 @@ DRM_PILOT and B the boosted level defined below.
 ============= ============================================ ========== ==================
 Kind          Cells                                        Level      Phase
 ============= ============================================ ========== ==================
-Time          Symbol 0, the 21 carriers of clause 8.4.3    P          Clause 8.4.3
+Time          Symbol 0, the 21 carriers of clause 8.4.3,   P          In parentheses
+              k (phase) = -80 (219), -79 (475), -77 (987),
+              -53 (652), -52 (652), -51 (140), -32 (819),
+              -31 (819), 12 (907), 13 (907), 14 (651),
+              21 (903), 22 (391), 23 (903), 40 (203),
+              41 (203), 42 (203), 67 (797), 68 (29),
+              79 (508), 80 (508)
 Gain          k = 2 + 4 (s mod 4) + 16 p, which is         P          Gain phase
               c mod 16 = (12 + 4 (s mod 4)) mod 16
 Boosted gain  Gain cells at k = -106, -102, 102 and 106    B          Gain phase
