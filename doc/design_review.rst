@@ -641,12 +641,114 @@ finding, its fix and what covers it.
      - None in ECO 1: stitching them in would change the release's chains
        and their order, which the scan shift of the own checks reads from
        release 1.1.
-     - Open. No shift loads or observes the 32 registers, so a
-       manufacturing test made from the chains does not reach them or
-       the logic that only they read. Their function is compared by the
-       ECO's bench and, on the final netlist, by the sign-off's gatesim
-       and equiv checks.
+     - Closed by run 59, which lays the block out again from RTL that
+       holds ECO 1: the flow makes every register a scan flop, and the
+       scan shift of the own checks reads the chains of that layout.
 
 The review also found these not compared by any case: the two dummy cells
 and the AFS symbol 39 of a frame of position 3, and the 16-QAM values of
 the dummy cells, which come from a public implementation of the standard.
+
+9 Faults found after ECO 1
+==========================
+
+Six faults were found in the RTL with ECO 1 applied and in the hand-off.
+Each is mended in the RTL or the hand-off, and each has a bench test, or a
+check where simulation cannot show it, that fails on the RTL of commit
+95913e2 and passes after the mend. Run 59 lays the block out once with all
+of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With the engine taking steps back to back (after ``uc_rst_n`` alone,
+       or with ``clk`` below about 98.5 MHz), the last step of a symbol
+       read the other symbol buffer's word for its last operations, since
+       the read-data select followed the play role of two cycles earlier.
+       S of that step was wrong by up to about 200 LSB for DAB.
+     - High
+     - Each read-data select of the symbol store (DAB play, DRM+ play,
+       IFFT) takes the macro of a read when its data arrives and holds it
+       until the next read's data.
+     - Bench run ``uc_reset``: a ``uc_rst_n`` release about 100 steps
+       before the DAB symbol 2 boundary. The old symbol store fails at
+       sample 21,865.
+   * - F2
+     - A TWIDDLE or PRS header parsed in the cycle after the last word of
+       a starting TIMING packet was taken, because ``running`` rises two
+       cycles after that word.
+     - High
+     - The ingress refuses such a header while the starting TIMING packet
+       is on its way to the timer.
+     - Bench runs ``workload`` (a conjugated TWIDDLE packet back to back
+       behind the start) and ``peak`` (a PRS packet with gaps), each
+       discarded at full rate with ``in_ready`` high. The old ingress fails
+       both at sample 11,653.
+   * - F3
+     - A restart with no job to wait for entered run mode in the cycle in
+       which the stores were emptied, so the first hand-over could take
+       DRM+ frames stored before the TIMING packet.
+     - Medium
+     - A restart after the clean-up waits one cycle, in which the stores
+       are emptied, before the first step.
+     - Bench runs ``throughput`` and ``stop``: 24 restarts at DRM+
+       position 399,360 with frames stored, the TIMING packet held 0 to 23
+       cycles, and a failure on any request bit that falls with no header
+       accepted. The old frame timer fails at the first restart.
+   * - F4
+     - ``uc_rst_n`` alone cleared the FIFO write side asynchronously, so
+       ``wr_ready`` could fall inside the capture window of the peak
+       reducer's output registers and leave them split, which could stop
+       the core for good.
+     - High
+     - The write side is cleared asynchronously by ``rst_n`` only.
+       ``uc_rst_n`` reaches it through a two-flop synchronizer of ``clk``
+       as a synchronous clear, which also closes ``wr_ready`` in its first
+       cycle. The read side is still cleared at once by either reset.
+     - ``make reset-paths`` (own checks): no ``clk`` flop is cleared
+       through ``uc_rst_n``, and every flop of a clock is cleared by the
+       same reset ports. The RTL of 95913e2 gives 24 misses, and ``make
+       reset-paths-negative`` plants the fault again.
+   * - F5
+     - An ``rst_n`` assertion between ``clk`` edges during a twiddle or
+       PRS read cleared the request flops asynchronously, which could
+       raise the macro's write enable while its address switched. The
+       damaged entry would stay, since the encoder does not resend those
+       tables after a reset.
+     - High
+     - Every flop that drives a macro pin or a macro clock gate enable is
+       reset synchronously, and each unit clock gate stays open in reset
+       so that the cleared controls reach the pins. A macro's write enable
+       also needs its write request.
+     - ``make reset-paths``: no macro pin and no macro gate enable sees an
+       asynchronously cleared flop or a reset port. The RTL of 95913e2
+       gives 59 misses.
+   * - F6
+     - The constraint files source the sign-off helper by its install
+       path, and the hand-off copied them verbatim, so they could not be
+       read without the sign-off tool, and where it is installed the
+       reference pins were chosen again on whatever database read them.
+     - Medium
+     - The hand-off carries one file a mode and corner, with the helper's
+       answers written out (specification, section 8.7).
+     - ``make handoff-sdc-check``: each file is read alone with
+       ``source`` and ``proc`` refused and must give the timer the
+       constraints of the project file read through the helper. The
+       verbatim project file and a file without its reference pin are
+       planted and must fail.
+
+Two weaknesses of the mends remain. The write-side clear of F4 and the
+synchronized read pointer take two ``clk`` edges each, so if the first
+stage of the clear resolves one cycle late, one more sample can be written
+and lost after ``uc_rst_n`` falls. The synchronous resets of F5 sample an
+asynchronously asserted reset, so a flop can still go metastable at the
+edge at which the reset arrives, and its macro pin then settles late in
+that cycle. Neither is modelled by the bench or by the check.
+

@@ -308,7 +308,11 @@ and ``B_DLY`` tied to 1. The read data of each macro goes straight into a
 register in its wrapper with no logic in front of it, because the access time
 leaves too little of the period for any (section 3.6). Each wrapper gates its
 macro clock with the request, so a macro is clocked only in cycles with an
-access.
+access. Every register that drives a macro pin or the enable of a macro
+clock gate is reset synchronously, and each unit clock gate in front of
+such registers stays open in reset, so an ``rst_n`` assertion moves the
+macro pins only at a ``clk`` edge. A write enable also needs the write
+request, so no reset can start a write.
 
 The table lists every macro instance and its content.
 
@@ -363,12 +367,14 @@ periods, the modes and the uncertainties are given in section 8.1.
 
 Each reset is asserted asynchronously and released through its own
 synchronizer, which ``test_mode`` bypasses. ``rst_n`` resets the core.
-Either reset empties the egress FIFO on both sides through a synchronized
-copy, so samples in the FIFO are lost. While a domain is in reset its ports
-accept nothing. ``in_ready`` and ``in_req`` are low during the core reset,
-and ``eg_valid`` is low during either reset. Each reset must be held low for
-at least four ``uc_clk`` periods (123 ns), which covers the two synchronizer
-stages of both clocks and the FIFO pointers behind them.
+Either reset clears the read side of the egress FIFO at once. ``rst_n`` also
+clears the write side at once, and ``uc_rst_n`` clears it through a two-flop
+synchronizer of ``clk``, so samples in the FIFO are lost. While a domain is
+in reset its ports accept nothing. ``in_ready`` and ``in_req`` are low
+during the core reset, and ``eg_valid`` is low during either reset. Each
+reset must be held low for at least four ``uc_clk`` periods (123 ns), which
+covers the two synchronizer stages of both clocks and the FIFO pointers
+behind them.
 
 6.3 Test
 --------

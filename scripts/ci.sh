@@ -41,6 +41,12 @@ step() {
 step signoff-ci signoff run signoff/aoede_mod.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 # ----------------------------------------------------------------------------
+# Reset paths of the RTL
+# ----------------------------------------------------------------------------
+step reset-paths make reset-paths
+step reset-paths-negative make reset-paths-negative
+
+# ----------------------------------------------------------------------------
 # Flow through placement
 # ----------------------------------------------------------------------------
 results=build/flow/results/ihp-sg13g2/aoede_mod/base

@@ -54,12 +54,17 @@ supplying samples, for example while the frame timer is stopped.
 4.7.4 Resets
 ~~~~~~~~~~~~
 
-The top combines ``rst_n`` and ``uc_rst_n`` and passes the result through one
-``reset_sync`` per clock. ``wr_rst_n`` resets the write side, and
-``rd_rst_n`` resets the read side and ``egress`` (its ``uc_rst_n`` port). A
-reset of either domain therefore asserts both sides at once, asynchronously,
-and releases each side two edges of its own clock after both resets are
-high.
+The write side is reset by ``rst_n`` through the ``reset_sync`` of ``clk``
+(``wr_rst_n``). The read side and ``egress`` are reset by ``rst_n`` and
+``uc_rst_n`` combined, through the ``reset_sync`` of ``uc_clk``
+(``rd_rst_n``), so either reset clears them at once. ``uc_rst_n`` reaches
+the write side only through a two-flop synchronizer of ``clk``, whose
+output (``wr_clear``) clears the write pointer and ``write_open`` at a
+``clk`` edge and holds ``wr_ready`` low from its first cycle. An
+asynchronous clear of the write side by ``uc_rst_n`` would let ``wr_ready``
+fall inside the capture window of the peak reducer's output registers,
+which only ``rst_n`` resets. Each side is released two edges of its own
+clock after the resets that it sees are high.
 
 The effect of each reset on the egress is given below.
 
@@ -75,8 +80,9 @@ The effect of each reset on the egress is given below.
        ``eg_i`` and ``eg_q`` are 0, then the start level applies again
      - The whole core resets, the window drains zeros for 1024 samples
    * - ``uc_rst_n`` alone
-     - Both sides reset, samples in the FIFO are lost, ``eg_valid``,
-       ``eg_i`` and ``eg_q`` are 0, then the start level applies again
+     - Read side reset at once and write side cleared two ``clk`` edges
+       later, samples in the FIFO are lost, ``eg_valid``, ``eg_i`` and
+       ``eg_q`` are 0, then the start level applies again
      - ``wr_ready`` is low until the write side is released, so the peak
        reducer and the MAC engine stall and then go on from where they
        stopped
@@ -85,8 +91,8 @@ The effect of each reset on the egress is given below.
      - As for ``rst_n``
 
 No port accepts a transfer while the logic behind it is in reset.
-``wr_ready`` is low for the whole write-side reset and ``eg_valid`` for the
-whole read-side reset. Each reset must last at least the minimum length
+``wr_ready`` is low for the whole write-side reset and clear, and
+``eg_valid`` for the whole read-side reset. Each reset must last at least the minimum length
 given in section 6.2.
 
 4.7.5 Ports
@@ -112,7 +118,13 @@ The ports of ``egress_fifo`` are listed below.
      - in
      - 1
      - ``wr_clk``
-     - Write-side reset, ``rst_n`` and ``uc_rst_n`` released on ``clk``
+     - Write-side reset, ``rst_n`` released on ``clk``
+   * - ``wr_clear``
+     - in
+     - 1
+     - ``wr_clk``
+     - Synchronous clear of the write side, ``uc_rst_n`` low seen through
+       two flops of ``clk``
    * - ``wr_valid``, ``wr_ready``, ``wr_data``
      - in, out, in
      - 1, 1, 32

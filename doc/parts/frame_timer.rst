@@ -78,7 +78,11 @@ built. ``dab_play_sel`` and ``drm_play_sel`` name the played buffer. At the
 take of the first step of a symbol the roles swap, and the buffer that has
 just stopped playing is handed to the build of the next symbol. ``dab_sel``
 of a first step already names the new buffer, so the select of a taken step
-always equals the play select after its take.
+always equals the play select after its take. In the symbol store each
+read-data select (DAB play, DRM+ play and IFFT) takes the macro of a read
+when its data arrives and holds it until the next read's data, because the
+lanes use the last word of a step for up to three cycles after it arrives,
+when the roles may already have swapped.
 
 The swap and the job start follow the take, so the play-out must issue its
 last read of a step's buffer before it takes the next step. Because the
@@ -184,7 +188,9 @@ starts the clean-up. Queued jobs are dropped, a mapper job that is running
 finishes without its IFFT, and a running IFFT finishes. When both chains are
 idle the timer pulses ``store_clear`` to the ingress, which empties every
 cell store, and then either starts at the positions of the last TIMING
-packet or stops. ``running`` stays high through the clean-up, so table
+packet or stops. A restart takes its first step one cycle after
+``store_clear``, once the stores are empty, so the first hand-over never
+sees a frame or a symbol stored before the TIMING packet. ``running`` stays high through the clean-up, so table
 packets are refused until no IFFT can read the twiddle table.
 
 4.2.6 Verification

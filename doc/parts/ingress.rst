@@ -149,7 +149,8 @@ frames, the ingress updates ``timing_run``, ``timing_dab_pos`` and
 ~~~~~~~~~~~~~~~~~
 
 TWIDDLE and PRS packets are enabled at their header only if ``running`` is
-low. The frame timer keeps ``running`` high until every job has finished, so
+low and no starting TIMING packet is on its way to the timer, since
+``running`` rises two cycles after the last word of that packet. The frame timer keeps ``running`` high until every job has finished, so
 no IFFT reads the twiddle table and no DAB mapper reads the PRS table while
 they are written.
 
