@@ -243,6 +243,7 @@ four-state:
 	scripts/four_state.sh rtl netlist negative
 
 # The chains are shifted on the final database
+
 # Reset paths of the RTL: no clk flop is cleared asynchronously through
 # uc_rst_n, every flop of a clock is cleared by the same reset ports, and no
 # macro pin or macro clock gate enable sees an asynchronously cleared flop or
@@ -403,7 +404,17 @@ COMPLIANCE_RUN = $(or $(COMMITTED_RUN),$(RUN))
 # clock-to-output. The abstract comes from scripts/write_abstract.py, not
 # from the flow's generate_abstract, whose obstructions cover all of Metal5
 # and bury the pins; it must pass its check before it is handed off.
-HANDOFF_DIR := build/handoff
+# Sign-off picks the reference pins of the port delays afresh in each corner's
+# session, so each mode is handed off one SDC a corner, with the pins of that
+# corner written out, and held to the project SDC before the sums are taken.
+HANDOFF_DIR     := build/handoff
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner).sdc))
+HANDOFF_SDC_ODB ?= $(RESULTS_DIR)/6_final.odb
+HANDOFF_SDC_RC  ?= $(RESULTS_DIR)/6_final.spef
+HANDOFF_SDC_RUN  = HANDOFF_ODB=$(HANDOFF_SDC_ODB) HANDOFF_PARASITICS=$(HANDOFF_SDC_RC) FLOW_HOME=$(FLOW_HOME)
+corner_libs      = case $(1) in slow) libs="$(SLOW_LIBS)";; typ) libs="$(TYP_LIBS)";; fast) libs="$(FAST_LIBS)";; esac
 handoff:
 	@test -n "$(RUN)" || { echo "HANDOFF FAIL: give the run number, make handoff RUN=N"; exit 1; }
 	for corner in slow typ fast; do \
@@ -415,6 +426,12 @@ handoff:
 	    --lef $(HANDOFF_DIR)/aoede_mod.lef
 	openroad -threads 1 -python -exit -no_splash scripts/check_abstract.py --lef $(HANDOFF_DIR)/aoede_mod.lef \
 	    --odb $(RESULTS_DIR)/6_final.odb
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    $(call corner_libs,$$corner); \
+	    $(HANDOFF_SDC_RUN) HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_SDC=constraints/$$mode.sdc \
+	        HANDOFF_OUT=$(HANDOFF_DIR)/$${mode}_$$corner.sdc \
+	        openroad -threads 2 -exit -no_init -no_splash scripts/write_handoff_sdc.tcl || exit 1; \
+	done; done
 	mkdir -p build/checks/compliance
 	openroad -threads 1 -python -exit -no_splash scripts/rule_compliance.py --odb $(RESULTS_DIR)/6_final.odb \
 	    --run $(COMPLIANCE_RUN) --commit $(COMPLIANCE_COMMIT) --report $(HANDOFF_DIR)/rule_compliance.rst \
@@ -424,10 +441,43 @@ handoff:
 	cp $(RESULTS_DIR)/aoede_mod_slow.lib $(RESULTS_DIR)/aoede_mod_typ.lib $(RESULTS_DIR)/aoede_mod_fast.lib $(HANDOFF_DIR)/
 	cp $(RESULTS_DIR)/6_final.v $(HANDOFF_DIR)/aoede_mod.v
 	cp $(RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/aoede_mod.spef
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	$(MAKE) --no-print-directory handoff-sdc-check
 	cd $(HANDOFF_DIR) && sha256sum aoede_mod.gds aoede_mod.lef aoede_mod_slow.lib aoede_mod_typ.lib \
-	    aoede_mod_fast.lib aoede_mod.v aoede_mod.spef func.sdc shift.sdc rule_compliance.rst > SHA256SUMS
+	    aoede_mod_fast.lib aoede_mod.v aoede_mod.spef $(HANDOFF_SDCS) rule_compliance.rst > SHA256SUMS
 	ls -l $(HANDOFF_DIR)
+
+# Each hand-off SDC is read alone, with source and proc refused, and must
+# give the timer exactly the constraints of the project SDC read through the
+# sign-off helper on the same database and corner. The planted files (the
+# project's func.sdc as it stands, and func_slow.sdc with the reference pin
+# taken off the clk port delays) must both fail, each for its own reason.
+HANDOFF_SDC_CHECK := build/checks/handoff_sdc
+.PHONY: handoff-sdc-check
+handoff-sdc-check:
+	rm -rf $(HANDOFF_SDC_CHECK)
+	mkdir -p $(HANDOFF_SDC_CHECK)/planted
+	@status=0; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    $(call corner_libs,$$corner); \
+	    $(HANDOFF_SDC_RUN) HANDOFF_LIBS="$$libs" scripts/check_handoff_sdc.sh $$mode $$corner \
+	        $(HANDOFF_DIR)/$${mode}_$$corner.sdc $(HANDOFF_SDC_CHECK) || status=1; \
+	done; done; \
+	cp constraints/func.sdc $(HANDOFF_SDC_CHECK)/planted/func_verbatim.sdc; \
+	sed '0,/^set core_clock /s/^\(set core_clock .*\) -reference_pin \[get_pins {[^}]*}\]/\1/' \
+	    $(HANDOFF_DIR)/func_slow.sdc > $(HANDOFF_SDC_CHECK)/planted/func_no_reference.sdc; \
+	$(call corner_libs,slow); \
+	for planted in verbatim no_reference; do \
+	    $(HANDOFF_SDC_RUN) HANDOFF_LIBS="$$libs" scripts/check_handoff_sdc.sh func slow \
+	        $(HANDOFF_SDC_CHECK)/planted/func_$$planted.sdc $(HANDOFF_SDC_CHECK) \
+	        > $(HANDOFF_SDC_CHECK)/planted/$$planted.log 2>&1 \
+	        && { echo "HANDOFF SDC FAIL: planted func_$$planted.sdc was not caught"; status=1; }; \
+	    grep -E "^(fault|port delays|HANDOFF)" $(HANDOFF_SDC_CHECK)/planted/$$planted.log; \
+	done; \
+	grep -q "sdc.tcl is refused" $(HANDOFF_SDC_CHECK)/planted/verbatim.log \
+	    || { echo "HANDOFF SDC FAIL: the verbatim copy failed for another reason"; status=1; }; \
+	grep -q "read differs from the project read" $(HANDOFF_SDC_CHECK)/planted/no_reference.log \
+	    || { echo "HANDOFF SDC FAIL: the file without a reference pin failed for another reason"; status=1; }; \
+	test $$status -eq 0 && echo "HANDOFF SDC PASS: every file, planted files caught"
 
 signoff-run:
 	signoff run signoff/aoede_mod.toml -j 12 --record --out build/signoff/aoede_mod

@@ -245,3 +245,30 @@ In run 40, the first sign-off with the limit, 37 pins on scan-enable nets
 reached 1.173 ns at the slow corner, against 1,172 pins and 2.14 ns on
 release 1.0's database. The routed repair now sizes up the drivers of such
 nets on the extracted wires, and run 43 left none over the limit.
+
+8.7 Hand-off constraints
+------------------------
+
+The constraint files source the sign-off helper, which picks each reference
+pin on whatever database reads them. Sign-off picks it in the session of each
+corner, and the register nearest the mean clock arrival need not be the same
+at every corner. The hand-off therefore carries one file for each mode and
+corner (``func_slow.sdc`` to ``shift_fast.sdc``), written by
+``scripts/write_handoff_sdc.tcl`` from the final database. Each corner is
+loaded as in the clock check of section 9.11, with the flow's extraction scaled
+as sign-off scales its own, and the constraint file is read with
+``::clock_tree_built`` at 1. Its text is then written out without the line
+that sources the helper, and each ``at_mean_arrival`` call is replaced by the
+clock and reference pin that it returned (``[list -clock clk -reference_pin
+[get_pins {...}]]``). A header line names the database, its SHA-256 sum and
+the corner. The files need nothing but an SDC reader.
+
+Before the sums are taken, ``make handoff-sdc-check`` reads each file alone
+in a session that refuses ``source`` and ``proc``. The constraints that the
+timer then holds, written back by ``write_sdc``, must equal those of the
+constraint file read through the helper on the same database and corner,
+port delays and reference pins included. The planted cases, the functional
+constraint file as it stands and a hand-off file with the reference pin taken
+off the ``clk`` port delays, must both fail. The pins equal sign-off's only
+as far as the flow's extraction equals the one that sign-off makes, and the
+two are not compared.
