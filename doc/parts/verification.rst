@@ -92,7 +92,9 @@ each run within about 20 seconds of simulation.
        at position 39 x 10,240, so DRM+ symbol 0 plays after 10,240 steps.
        Channel c sends a frame in super-frame position c, and the case runs
        until symbol 4 of channel 0, the first with AFS references, has
-       played. DAB cells of symbols 2 to 13 follow ``in_req``.
+       played. A TWIDDLE packet of conjugated factors follows the TIMING
+       packet back to back and must be discarded. DAB cells of symbols 2 to
+       13 follow ``in_req``.
      - 62,000 steps, 125,024 samples
    * - ``protocol``
      - Faulty packets after the tables and registers are loaded and before
@@ -115,7 +117,9 @@ each run within about 20 seconds of simulation.
    * - ``peak``
      - DAB alone with a PRS shaped as one pulse that straddles a quarter
        boundary, and a threshold that gives correction passes at the last
-       sample of one centre quarter and the first sample of the next.
+       sample of one centre quarter and the first sample of the next. A PRS
+       packet of the standard phases follows the TIMING packet, one payload
+       word an egress sample, and must be discarded.
      - 8,200 steps, 17,424 samples
 
 The generator checks every case with the model before it writes it. The
@@ -151,7 +155,10 @@ The checks below run in every run.
        its index.
    * - Requests
      - After an accepted header with action 1 the request bit is low in the
-       next cycle. With action 2 it stays high to the end of the packet.
+       next cycle. With action 2 it stays high to the end of the packet. A
+       request bit falls only in the cycle after an accepted header, or with
+       all five bits. ``in_ready`` stays high to the end of a table packet
+       with action 5, which the block must discard.
    * - Ports in reset
      - ``in_ready`` and ``in_req`` are low at every ``clk`` edge while
        ``rst_n`` is low, and ``eg_valid`` at every ``uc_clk`` edge while
@@ -191,13 +198,14 @@ first nonzero sample of the expect file, after an even number of old samples
 and no fewer than the count at the stop, and the comparison goes on from
 there.
 
-For a restart the encoder sends a TIMING packet with run = 1 and both
-positions 0 in place of the next header, waits for ``in_req`` to return to
-``5'b11111`` and sends nothing more. The run fails if ``in_req`` has not
-returned 1,224 samples after the switch, which is checked as for a stop.
-The new run is silent until the end of its DAB null symbol, and the expect
-file of the workload is zero there too, so the checker compares the samples
-after the switch with it.
+For a restart the encoder sends a TIMING packet with run = 1, DAB position
+1 and DRM+ position 0 in place of the next header, so that no build job
+follows, waits for ``in_req`` to return to ``5'b11111`` and replays the case.
+The replay's own TIMING packet, received while running, is followed by the
+next header only once the clean-up has ended. The new runs are silent until
+the end of their DAB null symbol, and the expect file of the workload is zero
+there too, so the checker compares the samples after the switch with it and
+counts them again from each repeated TIMING packet.
 
 Every test starts with ``test_mode`` high and both resets high for the
 first 0.5 ns, and then both resets fall. A reset held from time zero gives
@@ -234,9 +242,11 @@ at 30.517 ns except in ``throughput``.
        Prints ``FIGURE uc_cycles_per_sample`` over samples 1 to 125,024.
    * - ``+test=throughput``
      - workload
-     - ``uc_clk`` at 4 ns, so the FIFO never holds the core back. Samples 0
-       to 16,000. Prints ``FIGURE core_cycles_per_sample`` from the ``clk``
-       cycles between egress samples 12,000 and 16,000.
+     - ``uc_clk`` at 4 ns, so the FIFO never holds the core back and the
+       engine takes its steps back to back. Samples 0 to 400 past the start
+       of DAB symbol 2. Prints ``FIGURE core_cycles_per_sample`` from the
+       ``clk`` cycles between egress samples 12,000 and 16,000. Then the
+       restarts of the ``stop`` run.
    * - ``+test=protocol +seed=1``
      - protocol
      - All samples with random idle cycles between words. Faulty packets,
@@ -257,7 +267,9 @@ at 30.517 ns except in ``throughput``.
      - ``uc_rst_n`` alone once in the middle of the first DRM_FRAME packet,
        then eight times during the composite, swept over the eight
        ``uc_clk`` cycles after an egress sample with a growing fraction of a
-       cycle. The output must continue the sequence each time.
+       cycle, then once released about 100 steps before the start of DAB
+       symbol 2, so that the engine runs unheld across that boundary. The
+       output must continue the sequence each time.
    * - ``+test=both_resets +seed=4 +verilator+rand+reset+2``
      - workload
      - Random initial state of every variable (Verilator's own plusarg).
@@ -279,7 +291,11 @@ at 30.517 ns except in ``throughput``.
        and the whole case again. Then a restart with run = 1 at 1,200
        samples past the first nonzero one, when no build runs, so that the
        first new step comes while samples of the old run are still in the
-       MAC engine, and 1,224 samples of the new run.
+       MAC engine. The restart is repeated 24 times: the replayed DRM+ frames
+       are stored while running, and the replay's own TIMING packet restarts
+       at DRM+ position 399,360 with no job to wait for, held 0 to 23 cycles
+       so that it meets every phase of the step. Each restart must leave
+       ``in_req`` at ``5'b11111``. Then 1,224 samples of the new run.
 
 The figures below come from the bench check of ``signoff run
 signoff/aoede_mod.toml --only design,bench,coverage,mutants`` on the RTL of
