@@ -57,7 +57,12 @@ proc data_fanout {block {max_fanout 8}} {
 
         for {set first 0} {$first < [llength $moved]} {incr first $size} {
             set group [lrange $moved $first [expr {$first + $size - 1}]]
+            # A later repair of the same block skips the names of earlier ones
             set index [llength $clones]
+            while {[$block findInst "datafanout_$index"] ne "NULL"
+                   || [$block findNet "datafanout_net_$index"] ne "NULL"} {
+                incr index
+            }
             set clone [odb::dbInst_create $block $master "datafanout_$index"]
             set output [odb::dbNet_create $block "datafanout_net_$index"]
             [$clone findITerm A] connect $net
