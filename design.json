@@ -74,15 +74,9 @@
       "+test=both_resets +seed=4 +expect=eco1 +verilator+rand+reset+2",
       "+test=test_mode +seed=5 +expect=eco1",
       "+test=stop +seed=6 +expect=eco1",
-      "+test=eco1 +case=fac_16qam",
-      "+test=eco1 +case=sdc_4qam",
-      "+test=eco1 +case=msc_order",
-      "+test=eco1 +case=fac_end",
-      "+test=eco1 +case=position_next",
-      "+test=eco1 +case=position_wrong",
-      "+test=eco1 +case=position_skip",
-      "+test=eco1 +case=position_late",
-      "+test=eco1 +case=fac_start"
+      "+test=eco1 +case=fac_16qam,sdc_4qam,msc_order,fac_end,position_next",
+      "+test=eco1 +case=position_wrong,position_skip",
+      "+test=eco1 +case=position_late,fac_start"
     ]
   },
   "spec": "doc/specification.rst",
