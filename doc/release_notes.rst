@@ -16,7 +16,12 @@ points that take the ECO's files when asked and the release's by default
 (``PLACED_GP_ODB`` of the utilization check, ``FOUR_STATE_DESIGN`` of
 ``scripts/four_state.sh``). No layout source of the release has changed.
 
-The block is **not signed off**. The sign-off command and its release bars
+No release has been named since 1.1. The RTL has since taken ECO 1 and the
+mends of design review section 9, and runs 59 and 60 lay it out again
+(``runs/59-mends-layout.rst``, ``runs/60-signoff-eco.rst``); neither is
+signed off.
+
+For release 1.1, the block is **not signed off**. The sign-off command and its release bars
 pass, and every own check passes except the rule check and the compliance
 report, which end open on one listed miss, clock trunk wire off Metal4 and
 Metal5 (section 5).

@@ -7,128 +7,106 @@ upconverter. The block is hardened flat in IHP SG13G2 with ten SRAM macros.
 The core clock `clk` runs at 103 MHz and samples leave on the upconverter
 clock `uc_clk` at 32.768 MHz, one every four cycles.
 
-![Routed layout of release 1.1 (run 48)](runs/pictures/route_release11.png)
+![Routed layout of run 60, the RTL with ECO 1 and the mends F1 to F5](runs/pictures/route_run60.png)
 
 ![Clock tree of release 1.0 over the units, each logic cell in the unit of the registers that it feeds (run 34)](runs/pictures/clock_tree.png)
 
-Release 1.1 is commit 86e016d. Its views and figures come from run 48, one
-`make signoff RUN=48` in a fresh clone of that commit on eight threads with
-nothing restarted (`runs/48-release11-signoff.rst`). The commits after it
-change only records, documents, the ECO stage in `eco/`, which `make
-signoff` does not build, and two own-check entry points that take the
-ECO's files when asked and the release's by default (`PLACED_GP_ODB` of
-the utilization check, `FOUR_STATE_DESIGN` of `scripts/four_state.sh`).
-No layout source of the release has changed. Run 48 built the final database of run 46 again
-bit for bit.
+The RTL now holds the DRM+ frame structure of ECO 1 (specification,
+section 10) and the mends of the six faults in design review section 9:
+the read-data select of the symbol store (F1), table packets behind a
+starting TIMING packet (F2), the first step of a restart (F3), the reset of
+the FIFO write side by `uc_rst_n` (F4), synchronous resets at every SRAM
+macro pin (F5), and hand-off constraints that read on their own (F6). Each
+has a bench test, or the reset-path check, that fails on the RTL of commit
+95913e2 and passes now. The outline is the re-freeze's, taken from the
+freeze's cell area (`FREEZE_CELL_AREA_UM2` in `flow/config.mk`), since the
+RTL with ECO 1 synthesises to 2% more cell area than that.
 
-The design is **not signed off**. Run 48 gave SIGNOFF PASS in modes `func`
-and `shift` at every corner with `--record`, and `signoff run --release` on
-its build passed too, with the 17 recorded figures equal. Every timing, electrical, clock, routing, antenna,
-DRC, LVS, IR-drop and power item passed, and each of the 12 planted faults
-failed its check. Of the project's own checks, the four-state run, scan
-shift, clock check, utilization and abstract pass, and the rule check and
-the compliance report end open on one listed miss: 27 clock trunk segments
-off Metal4 and Metal5 beyond pin access in the rule check, 32 exceptions in
-the compliance report (`trunk_layers` in `signoff/pending`). The block is
-signed off only when those two checks pass as well. The views, their
-checksums and the open items are given in `doc/release_notes.rst`.
+Run 59 laid this RTL out from scratch (`make layout`, commit abe70bf), and
+every register is a scan flop on one of the eight chains. Its sign-off
+failed on five pins of one net 0.017 ns over the slew limit, on the gatesim
+time-outs below and on a stale pending row (`runs/59-mends-layout.rst`).
+Run 60 is `make signoff-eco` on run 59's final database with the
+parasitics of run 59's sign-off: it copied one buffer, sized up the
+driver of that net and rerouted 4 nets (`runs/60-signoff-eco.rst`). The
+layout of run 60 is rebuilt from committed files by `make layout`, `make
+handoff RUN=59` and `make signoff-run`, whose parasitics `make
+signoff-eco` then reads, and `make handoff RUN=60`, `make signoff-run`
+and `make own-checks` judge it.
 
-The RTL is frozen at commit 4f96402. From release 1.1 the floorplan
-derives the outline from the netlist it is built from: a 3:2 core for 56%
-before padding rounded up to sites and rows, 2887.20 x 1927.80 um, centred
-at (12.96, 7.14) um in the smallest exact 3:2 die on the track grids,
-2913.12 x 1942.08 um (5,657,512 um2). Clock trunks are routed first and
-held while everything else routes (`make grt` and `make route`), every net
-has a transition limit of 0.97 ns, and the routed repair splits buffers
-with more than eight loads and sizes up the drivers of slew violations on
-the extracted wires (`flow/extracted_repair.tcl`). Release 1.0 (commit
-2378522, run 34) had the first freeze's outline, 2923.20 x 1948.80 um, in
-which utilization was 55.39%. A later RTL change needs a reason from a
-report, a review or a failing test, and a change after release is made as
-an ECO on the routed database (`eco/`).
+The design is **not signed off**. The whole sign-off of run 60 had not
+ended when this was written. Its gatesim check cannot pass: the three bench
+runs of the DRM+ frame structure cases simulate 215 to 241 ms of the block,
+and on the final netlist none ends within the sign-off's 20-minute limit,
+which `patience = 2` does not raise although the sign-off's help says that
+it multiplies every tool's time-out. The row in `signoff/pending` starts
+with 'tool:', and the same runs repeated on the final netlist from the
+sign-off's own command files with no time limit stand in for it. The rule
+check and the compliance report end open on clock trunk wire off Metal4 and
+Metal5 (`trunk_layers`).
 
-ECO 1, the DRM+ frame structure of ES 201 980 for mode E, is specified,
-modelled, patched (`eco/eco1.patch`) and passes its bench, coverage and
-mutants through `signoff/aoede_mod_eco1.toml`. Its layout stage
-(`make eco1-layout`) copies the changed cones into the routed database of
-release 1.1, keeps the release cells whose nets the patch can read, routes
-the changed nets with every other net held, repairs timing on its own
-extraction, and then sizes up the cells of the worst paths on the
-extraction of the finished ECO. It is **not signed off**, and release 1.2
-is not named:
-
-- Run 52 (`runs/52-eco1-kept-cones-trial.rst`): 1,201 cells added, 915
-  removed. Its whole sign-off passed every check that had ended when this
-  was written, DRC, LVS, equivalence, frozen and clocks among them, except
-  slack: setup -0.083 ns at the slow corner on 2 endpoints. Its rule check
-  and compliance report fail on one new clock trunk, the net from the new
-  clock gate to the buffer behind it.
-- Run 53 (`runs/53-eco1-second-repair.rst`): a second `repair_timing`
-  pass left -0.073 ns, because its estimate read the path 0.28 ns too
-  well; 3,125 nets rerouted against the ECO's goal of 2,850 (design
-  review, finding E5).
-- Since then the second repair sizes on the extraction alone (three cells
-  closed run 53's worst path in a scratch session), and a copy of the new
-  clock gate replaces the buffer. `make eco1-layout` with both has not yet
-  run end to end, and the count of rerouted nets is still over its goal.
+Release 1.1 is commit 86e016d (run 48, `runs/48-release11-signoff.rst`),
+and release 1.0 is commit 2378522 (run 34); their views and figures are
+in `doc/release_notes.rst`. No release has been named since. The ECO 1
+stage in `eco/` patches the frozen RTL of release 1.1 into its routed
+database and runs at commit 5833268 (`make eco1-layout` and the targets of
+`eco/eco1.mk`); `make signoff` and CI no longer read it. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`) and the commit
-of that run. Run 48 is one `make signoff RUN=48` in a fresh clone of commit
-86e016d, the release commit of 1.1: synthesis to GDS with the routed
-repair, the hand-off views, the whole sign-off with `--record` and the own
-checks, with nothing restarted (`runs/48-release11-signoff.rst`). Its final
-database equals run 46's bit for bit. The figures of release 1.0 (run 34)
-are kept in `doc/release_notes.rst`.
+of that run. Run 59 is the layout of commit abe70bf and its whole
+sign-off; run 60 changes four nets of it. The figures of the releases are
+kept in `doc/release_notes.rst`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Clean rebuild to GDS | from a clean checkout | synthesis to the routed repair and GDS in 2 h 47 min, views 5 min, sign-off 62 min, own checks 23 min, 0 router violations; the final database equals run 46's bit for bit | 48 | 86e016d |
-| Whole sign-off, modes `func` and `shift` | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, rebuilt, gatesim, DRC, LVS and all 12 planted faults among them | 48 | 86e016d |
-| Release bars | `signoff run --release` passes | SIGNOFF PASS: 31 checks pass, the 17 recorded figures equal among them | 48 | 86e016d |
-| Setup, `func`, slow / typical / fast | slack >= 0 at 103 MHz | +0.280 / +2.501 / +3.565 ns | 48 | 86e016d |
-| Setup, `shift`, slow / typical / fast | slack >= 0 | +16.799 / +17.501 / +17.904 ns | 48 | 86e016d |
-| Hold, both modes, slow / typical / fast | slack >= 0 | +0.194 / +0.105 / +0.051 ns | 48 | 86e016d |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits, 0.97 ns transition, a buffer at every port | 0 items over; worst data transition 0.931 ns at the slow corner | 48 | 86e016d |
-| Composite throughput, core | <= 12 clk cycles per sample | 12 | 48 | 86e016d |
-| Composite throughput, upconverter | <= 4 uc_clk cycles per sample | 4, no underflow | 48 | 86e016d |
-| Logic cells | 64,000 planned at four MAC lanes (first synthesis, run 02) | 59,659 after synthesis at four MAC lanes | 48 | 86e016d |
-| Utilization before padding | 56% +- 0.5 | 55.91% | 48 | 86e016d |
-| Outline | core and die 3:2, die area <= 5,658,000 um2 | core 2887.20 x 1927.80 um at (12.96, 7.14) um; die 2913.12 x 1942.08 um, 5,657,512 um2 | 48 | 86e016d |
-| Global route | no overflow | 0 overflow; setup +0.46 ns and hold +0.10 ns on the fitted estimate | 48 | 86e016d |
-| Clock tree, `clk` | insertion <= 3.0 ns, skew <= 0.6 ns at every corner | 2.105 / 0.414 ns at slow, 1.383 / 0.278 ns at typical, 0.975 / 0.205 ns at fast (own check, extraction scaled as sign-off) | 48 | 86e016d |
-| Clock tree, `uc_clk` | insertion <= 3.0 ns, skew <= 0.6 ns | 0.738 / 0.223 ns at slow, 0.474 / 0.142 ns at typical, 0.327 / 0.094 ns at fast | 48 | 86e016d |
-| Clock-pin slew | <= 150 ps | 103 ps at slow (own check); 64.5 ps at typical (sign-off) | 48 | 86e016d |
-| SRAM clock lead | no later than the read registers | all 10 lead at every corner, least +0.060 ns (`u_symbol_drm0`, fast) | 48 | 86e016d |
-| Scan | eight chains, shift on the final netlist | 8 chains of 924 to 926 flops, every port buffered, shift passes | 48 | 86e016d |
-| Yield rules | zero exceptions | trunk layers 27 segments beyond the rule check's 3.78 um and 32 exceptions in the report, one over 10 um (open); trunk spacing 0, padding 0, reserved tracks 0 | 48 | 86e016d |
-| Static IR drop | <= 3% per rail | 0.098% on VDD, 0.094% on VSS, on 279 VDD and 288 VSS feed points | 48 | 86e016d |
-| Power, `func` workload | | 34.62 mW | 48 | 86e016d |
-| DRC, LVS | clean | 0 DRC markers (extra rules left out); LVS 0 faults | 48 | 86e016d |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 90% | 48 | 86e016d |
-| Coverage | 90% of lines and branches | 99.9% and 99.8%, with written exclusions | 48 | 86e016d |
-| Landing checks | `.ci/run` passes | CI PASS in 25 min | CI | 86e016d |
+| Layout from RTL | from a clean checkout | synthesis to the routed repair and GDS in 2 h 07 min on twelve threads, views 11 min, 0 router violations | 59 | abe70bf |
+| Whole sign-off, modes `func` and `shift` | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; electrical (5 pins over the slew limit), gatesim (three time-outs) and faults (a stale pending row) fail | 59 | abe70bf |
+| Whole sign-off after the ECO | SIGNOFF PASS | not ended when this was written | 60 | 2ce954c |
+| Setup, `func`, slow / typical / fast | slack >= 0 at 103 MHz | +0.184 / +2.487 / +3.575 ns | 59 | abe70bf |
+| Setup, `shift`, slow / typical / fast | slack >= 0 | +16.803 / +17.509 / +17.912 ns | 59 | abe70bf |
+| Hold, both modes, slow / typical / fast | slack >= 0 | +0.258 / +0.136 / +0.063 ns | 59 | abe70bf |
+| Slew | 0.97 ns | 5 pins over, worst 0.987 ns at the slow corner, all on one net; its driver sized up in run 60 | 59 | abe70bf |
+| Composite throughput, core / upconverter | <= 12 clk / <= 4 uc_clk cycles per sample | 12 / 4, no underflow | 59 | abe70bf |
+| Logic cells, registers | 64,000 planned at four MAC lanes | 60,371 logic cells, 7,440 registers after synthesis | 59 | abe70bf |
+| Utilization before padding | 56% +- 0.5 | 56.09% | 59 | abe70bf |
+| Outline | core and die 3:2, die area <= 5,658,000 um2 | core 2887.20 x 1927.80 um at (12.96, 7.14) um; die 2913.12 x 1942.08 um, 5,657,512 um2 | 59 | abe70bf |
+| Global route | no overflow | 0 overflow; setup +0.50 ns, hold +0.09 ns on the estimate | 59 | abe70bf |
+| Clock tree, `clk` | insertion <= 3.0 ns, skew <= 0.6 ns at every corner | 2.115 / 0.544 ns slow, 1.383 / 0.369 ns typical, 0.969 / 0.265 ns fast (own check) | 59 | abe70bf |
+| Clock tree, `uc_clk` | insertion <= 3.0 ns, skew <= 0.6 ns | 0.767 / 0.242 ns slow, 0.493 / 0.154 ns typical, 0.340 / 0.102 ns fast | 59 | abe70bf |
+| SRAM clock lead | no later than the read registers | all 10 lead at every corner, least +0.065 ns at fast | 59 | abe70bf |
+| Scan | every register on the eight chains, shift on the final netlist | 8 chains of 929 to 931 flops, 7,450 in all; shift passes | 59 | abe70bf |
+| Reset paths | no clk flop cleared through `uc_rst_n`, one reset set a clock, no macro pin behind an asynchronous clear | 0 misses over 2,190 flops and 187 macro and gate pins; 24 and 59 on the RTL of 95913e2 | 59 | abe70bf |
+| Yield rules | zero exceptions | trunk layers 35 segments in the rule check, 42 exceptions in the report, 3.84 to 9.12 um (open) | 59 | abe70bf |
+| Static IR drop | <= 3% per rail | 0.093% | 59 | abe70bf |
+| Power, `func` workload | | 33.95 mW | 59 | abe70bf |
+| DRC, LVS | clean | 0 DRC markers (extra rules left out); LVS passes | 59 | abe70bf |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 75.0% | 59 | abe70bf |
+| Coverage | 90% of lines and branches | 99.9% and 99.8%, with written exclusions | 59 | abe70bf |
+| Landing checks | `.ci/run` passes | not run on this commit (see Status) | | |
 
 ## Status
 
-Release 1.1 (commit 86e016d, run 48) passes the sign-off command and its
-release bars, and every own check except the rule check and the
-compliance report. The layout flow holds the clock trunks, routed first on
-Metal4 and Metal5, as fixed special wires while every other net routes,
-the routed repair reads the flow's extraction scaled as sign-off scales it,
-and the flow estimates wires with layer values fitted to the sign-off
-extraction (`doc/correlation.rst`).
+The layout flow holds the clock trunks, routed first on Metal4 and Metal5,
+as fixed special wires while every other net routes, the routed repair
+reads the flow's extraction scaled as sign-off scales it, and the flow
+estimates wires with layer values fitted to the sign-off extraction
+(`doc/correlation.rst`). The layout and the sign-off run on twelve threads.
 
 Open, each listed in `signoff/pending`:
 
-- Clock trunk wire off Metal4 and Metal5: 27 segments beyond the rule
-  check's pin-access bound of 3.78 um and 32 exceptions in the compliance
-  report, one of them over 10 um (release 1.0: 916 and 1,028). Six
-  attempts are listed in the pending row. What remains are links from pin
-  to pin through the windows of neighbouring trunk pins and runs along
-  wide buffer output pins, which the trunk pass routes on Metal2 and
-  Metal3 inside its pin windows.
+- Gatesim of the three DRM+ frame structure runs on the final netlist: no
+  verdict within the sign-off's 20 minutes (a 'tool:' row, above).
+- Clock trunk wire off Metal4 and Metal5: 35 segments beyond the rule
+  check's pin-access bound of 3.78 um and 42 exceptions in the compliance
+  report, none over 10 um (run 59; release 1.1: 27 and 32). What remains
+  are links from pin to pin through the windows of neighbouring trunk pins
+  and runs along wide buffer output pins.
+- The DRM+ mapper does no cell interleaving of its own: the MSC cells
+  arrive in the order of the encoder's clause 7.6 interleaving, which works
+  within a multiplex frame (design review E2).
 - Four lanes give the DAB interpolation only 28 dB of image rejection, and
   the cyclic interpolation leaves about -41 dB at 200 kHz from a DRM+
   channel (design review C7).
@@ -136,21 +114,29 @@ Open, each listed in `signoff/pending`:
   tests follow public implementations of ETSI ES 201 980 and EN 300 401 that
   agree with each other, because the stored text of the standards could not
   be read beyond the title page (design review C5, section 6).
-- FAC and SDC cells are placed by the encoder through the cell
-  interleaver, a 16-QAM DRM+ channel sends its FAC cells in 16-QAM, and the
-  frame position that the encoder writes into cell 8191 is not checked.
-  ECO 1 corrects all three; its layout is routed but not signed off
-  (setup -0.073 ns, one new clock trunk, 3,125 nets rerouted against 2,850;
-  runs 52 and 53).
+
+Not covered by any test or check: the two weaknesses of the mends F4 and
+F5 in design review section 9 (a late resolving synchronizer stage, and
+metastability of a synchronously reset macro control at the edge at which
+the reset arrives). The reference pins of the hand-off constraints are
+chosen on the flow's extraction scaled as sign-off scales its own; they
+were not compared with the pins that sign-off chose.
 
 The project's own checks are run by `make own-checks` (section 9 of the
 specification). A check ends open, not passed, when each of its misses
 stands in `signoff/pending` with the figure just measured, as the sign-off
 command treats its own pending rows. Any other figure, a miss without a
-row, or a row left under a met target fails. In run 48 the four-state run,
-the scan shift, the clock check at three corners, utilization and the
-abstract check passed, with their planted faults caught, and the rule
-check and the compliance report ended open on the trunk figures above.
+row, or a row left under a met target fails. In run 59 the four-state run,
+the reset-path check, the scan shift, the clock check at three corners,
+utilization and the abstract check passed, with their planted faults
+caught; the rule check and the compliance report failed on the stale trunk
+figures of release 1.1 and end open on run 59's figures once the row is up
+to date.
+
+Landing checks: `.ci/run` now runs the reset-path check and its planted
+copy as well. It was not run on this commit, and with the bench at about
+570 s of simulation and the mutants on top it will take longer than its
+former 25 minutes.
 
 ## Layout of the repository
 
@@ -170,7 +156,8 @@ check and the compliance report ended open on the trunk figures above.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-groups lock, design, bench and mutants, the flow through placement, the
+groups lock, design, bench and mutants, the reset-path check and its
+planted copy, the flow through placement, the
 placed-design checks in both modes, `signoff run --early` on the placed
 database and the floorplan check. A step whose misses all stand in
 `signoff/pending` is open, and the run then ends CI OPEN with exit 0.
@@ -186,12 +173,13 @@ database and the floorplan check. A step whose misses all stand in
 | `make layout` | Placement to GDS, with the routed repair |
 | `make signoff RUN=N` | Rebuilds the layout from the sources, writes the hand-off views, runs the whole sign-off in both modes with `--record`, then the own checks; N is the run number that the compliance report names |
 | `make signoff-run` | The whole sign-off alone, on the layout in `build/` |
-| `make own-checks` | Four-state run, scan shift on the final database, clock insertion, skew, clock-pin slew and SRAM lead at three corners, utilization and outline, yield rules, rule-compliance report, abstract against the database |
+| `make own-checks` | Four-state run, reset paths of the RTL, scan shift on the final database, clock insertion, skew, clock-pin slew and SRAM lead at three corners, utilization and outline, yield rules, rule-compliance report, abstract against the database |
 | `make clock-picture RUN=N` | The clock tree over the units and SRAM macros of the final database, in `build/pictures/clock_tree.png` |
 | `make unit-picture RUN=N` | The placed cells by unit over the SRAM macros, without the clock tree, in `build/pictures/place_units.png` (run 34's placement in `runs/pictures/place_units.png`) |
 | `make compliance`, `make abstract` | The rule-compliance report and the abstract LEF of the final database, each with its planted faults |
-| `make handoff RUN=N` | GDS, abstract LEF, rule-compliance report, Liberty per corner (one corner a session), netlist, SPEF, SDC and their SHA-256 sums in `build/handoff` |
-| `make signoff-eco` | Repair of the finished block on the parasitics of the last whole sign-off run, routing only the nets that it touches, then the report and GDS steps; not part of `make signoff` |
+| `make handoff RUN=N` | GDS, abstract LEF, rule-compliance report, Liberty per corner (one corner a session), netlist, SPEF, one SDC a mode and corner with the reference pins written out (checked by `make handoff-sdc-check`), and their SHA-256 sums in `build/handoff` |
+| `make reset-paths`, `make reset-paths-negative` | The reset-path check of the RTL, and the same on a planted copy that must fail |
+| `make signoff-eco` | Repair of the finished block on the parasitics of the last whole sign-off run, routing only the nets that it touches, then the report and GDS steps; not part of `make signoff` (run 60) |
 | `make eco` | The finishing step again with the repair on extracted wires (`flow/eco.tcl`); not part of `make signoff`, and no run of it has yet ended |
 | `make ci` | The landing checks |
 
@@ -203,3 +191,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD
 and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2
 kit in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff` counts as signed off.
+One check of the command cannot serve this design: its gatesim limit of 20
+minutes a run is not raised by `patience`, so the three long bench runs
+stand in `signoff/pending` under a row that starts with 'tool:', and the
+same runs on the final netlist with no time limit stand in for them.
