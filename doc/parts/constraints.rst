@@ -270,5 +270,6 @@ constraint file read through the helper on the same database and corner,
 port delays and reference pins included. The planted cases, the functional
 constraint file as it stands and a hand-off file with the reference pin taken
 off the ``clk`` port delays, must both fail. The pins equal sign-off's only
-as far as the flow's extraction equals the one that sign-off makes, and the
-two are not compared.
+as far as the flow's extraction equals the one that sign-off makes. No
+check compares them. In run 60 all twelve equal the pins that sign-off's
+timing reports give, as read by hand.

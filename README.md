@@ -119,8 +119,10 @@ Not covered by any test or check: the two weaknesses of the mends F4 and
 F5 in design review section 9 (a late resolving synchronizer stage, and
 metastability of a synchronously reset macro control at the edge at which
 the reset arrives). The reference pins of the hand-off constraints are
-chosen on the flow's extraction scaled as sign-off scales its own; they
-were not compared with the pins that sign-off chose.
+chosen on the flow's extraction scaled as sign-off scales its own. In run
+60 all twelve (two clocks, two modes, three corners) equal the ones in
+sign-off's timing reports (`timing/MODE/CORNER/sta.tsv`), compared by
+hand; no check compares them.
 
 The project's own checks are run by `make own-checks` (section 9 of the
 specification). A check ends open, not passed, when each of its misses
