@@ -37,14 +37,29 @@ Sign-off
 --------
 
 ``make signoff-run`` (``signoff run signoff/aoede_mod.toml -j 12
---record``) started at 02:45 UTC, with ``make own-checks`` beside it. It
-had not ended when this record was written, so no verdict and no figure of
-it is given here. Its first attempt, on a bench split into one run a DRM+
-frame structure case (commit c093ec9), stopped at the design check, which
-allows at most 12 bench runs (18 given); 2ce954c groups them as before.
+--record``) started at 02:45 UTC, with ``make own-checks`` beside it. Its
+first attempt, on a bench split into one run a DRM+ frame structure case
+(commit c093ec9), stopped at the design check, which allows at most 12
+bench runs (18 given); 2ce954c groups them as before.
+
+At 03:45 UTC the sign-off had passed 25 checks and failed none
+(``runs/excerpts/60/signoff_record_partial.txt``): lock, rebuilt, design,
+structure, size, placement, grid, antenna, bench (16 of 16), crossings,
+equiv, macros, electrical (19 of 19: the slew limit holds at every corner
+now), parasitics, slack (42 items), coverage, corners, constrained,
+exceptions, clocks, sdc, routing, power, LVS and DRC. IR drop, gatesim,
+rtl, mutants, goals, faults and record had not ended, and no verdict is
+recorded here.
+
+The own checks ended ``own checks open: rules compliance (listed in
+signoff/pending)`` (``runs/excerpts/60/own_checks.txt``): four-state, reset
+paths, scan shift, clocks, utilization (56.09%) and abstract pass, and the
+rule check (35 trunk segments) and the compliance report (42 exceptions)
+end open on ``trunk_layers``. The clock figures equal run 59's.
 
 The three DRM+ frame structure runs are expected to miss gatesim's
 20-minute limit on the final netlist, as in runs 58 and 59, and stand in
-``signoff/pending`` under a 'tool:' row. The stand-in, the same runs from
-the sign-off's own command files on this final netlist with no time limit,
-needs the gatesim build of this sign-off and had not been run either.
+``signoff/pending`` under a 'tool:' row. The stand-in runs the same three
+runs from seed 1 with the sign-off's final-netlist build of this run and
+its command line, with no time limit, started at 02:57 UTC beside the
+sign-off. None had ended at 03:45 UTC, so the stand-in has no result yet.

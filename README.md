@@ -64,7 +64,8 @@ kept in `doc/release_notes.rst`.
 |---|---|---|---|---|
 | Layout from RTL | from a clean checkout | synthesis to the routed repair and GDS in 2 h 07 min on twelve threads, views 11 min, 0 router violations | 59 | abe70bf |
 | Whole sign-off, modes `func` and `shift` | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; electrical (5 pins over the slew limit), gatesim (three time-outs) and faults (a stale pending row) fail | 59 | abe70bf |
-| Whole sign-off after the ECO | SIGNOFF PASS | not ended when this was written | 60 | 2ce954c |
+| Whole sign-off after the ECO | SIGNOFF PASS | not ended when this was written; 25 checks passed and none failed by then, electrical (slew) among them | 60 | 2ce954c |
+| Own checks after the ECO | pass, or open on listed misses | open on `trunk_layers` (rule check and compliance report); the other six pass | 60 | 2ce954c |
 | Setup, `func`, slow / typical / fast | slack >= 0 at 103 MHz | +0.184 / +2.487 / +3.575 ns | 59 | abe70bf |
 | Setup, `shift`, slow / typical / fast | slack >= 0 | +16.803 / +17.509 / +17.912 ns | 59 | abe70bf |
 | Hold, both modes, slow / typical / fast | slack >= 0 | +0.258 / +0.136 / +0.063 ns | 59 | abe70bf |
