@@ -42,16 +42,18 @@ first attempt, on a bench split into one run a DRM+ frame structure case
 (commit c093ec9), stopped at the design check, which allows at most 12
 bench runs (18 given); 2ce954c groups them as before.
 
-At 04:40 UTC the sign-off had passed 26 checks and failed none
-(``runs/excerpts/60/signoff_record_partial.txt``): lock, rebuilt, design,
-structure, size, placement, grid, antenna, bench (16 of 16), crossings,
-equiv, macros, electrical (19 of 19: the slew limit holds at every corner
-now), parasitics, slack (42 items), coverage, corners, constrained,
-exceptions, clocks, sdc, routing, power, LVS, DRC and IR drop. Gatesim
-passed 21 of 24 items; the three DRM+ frame structure runs gave no verdict
-within 20 minutes on the final netlist from any start, and stand under the
-'tool:' row of ``signoff/pending``. rtl, mutants, goals, faults and record
-had not ended, and no verdict is recorded here.
+The sign-off ended at 04:52 UTC (``runs/excerpts/60/signoff_record.txt``)::
+
+    OPEN  gatesim      21 of 24 items passed, 6467 s
+    PASS  faults       12 of 12 items passed, 198 s
+    SIGNOFF OPEN aoede_mod (not signed off): 30 passed; open: gatesim; not applicable: frozen, levels, record
+
+Every check but gatesim passed, electrical (19 of 19, the slew limit now
+holds), DRC, LVS, IR drop, equiv, rtl, mutants and the 12 planted faults
+among them. Gatesim is open only on the three DRM+ frame structure runs,
+which gave no verdict within 20 minutes on the final netlist and stand
+under the 'tool:' row of ``signoff/pending``. The run wrote its figures to
+``runs/signoff.csv``.
 
 The own checks ended ``own checks open: rules compliance (listed in
 signoff/pending)`` (``runs/excerpts/60/own_checks.txt``): four-state, reset
@@ -64,6 +66,6 @@ The three DRM+ frame structure runs are expected to miss gatesim's
 ``signoff/pending`` under a 'tool:' row. The stand-in runs the same three
 runs from seed 1 with the sign-off's final-netlist build of this run and
 its command line, with no time limit, started at 02:57 UTC beside the
-sign-off. None had ended at 04:40 UTC, after 103 minutes niced beside the sign-off, so
+sign-off. None had ended at 04:52 UTC, after 115 minutes niced beside the sign-off, so
 the stand-in has no result: the three runs are not verified on the final
 netlist.

@@ -34,8 +34,8 @@ handoff RUN=59` and `make signoff-run`, whose parasitics `make
 signoff-eco` then reads, and `make handoff RUN=60`, `make signoff-run`
 and `make own-checks` judge it.
 
-The design is **not signed off**. The whole sign-off of run 60 had not
-ended when this was written. Its gatesim check cannot pass: the three bench
+The design is **not signed off**. The whole sign-off of run 60 ended SIGNOFF OPEN: every check passed but
+gatesim, which cannot pass: the three bench
 runs of the DRM+ frame structure cases simulate 215 to 241 ms of the block,
 and on the final netlist none ends within the sign-off's 20-minute limit,
 which `patience = 2` does not raise although the sign-off's help says that
@@ -66,7 +66,7 @@ kept in `doc/release_notes.rst`.
 |---|---|---|---|---|
 | Layout from RTL | from a clean checkout | synthesis to the routed repair and GDS in 2 h 07 min on twelve threads, views 11 min, 0 router violations | 59 | abe70bf |
 | Whole sign-off, modes `func` and `shift` | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; electrical (5 pins over the slew limit), gatesim (three time-outs) and faults (a stale pending row) fail | 59 | abe70bf |
-| Whole sign-off after the ECO | SIGNOFF PASS | not ended when this was written; by 04:40 UTC 26 checks passed and none failed, electrical (slew) among them, and gatesim's three long runs stood open under the 'tool:' row | 60 | 2ce954c |
+| Whole sign-off after the ECO | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass; gatesim open on the three long runs under the 'tool:' row | 60 | 2ce954c |
 | Own checks after the ECO | pass, or open on listed misses | open on `trunk_layers` (rule check and compliance report); the other six pass | 60 | 2ce954c |
 | Setup, `func`, slow / typical / fast | slack >= 0 at 103 MHz | +0.184 / +2.487 / +3.575 ns | 59 | abe70bf |
 | Setup, `shift`, slow / typical / fast | slack >= 0 | +16.803 / +17.509 / +17.912 ns | 59 | abe70bf |
