@@ -67,6 +67,24 @@ foreach net {VDD VSS} {
 }
 
 # Constraints: every name matched, every endpoint and input constrained
+proc bounded_by_reset {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        return 0
+    }
+    set ends [find_timing_paths -to $pin -path_delay max -unconstrained -group_path_count 100 -endpoint_path_count 100]
+    if {![llength $ends]} {
+        return 0
+    }
+    foreach end $ends {
+        set start [get_full_name [[[$end path] start_path] pin]]
+        if {![$end is_path_delay] || $start ni $::env(ASYNCHRONOUS_INPUTS)} {
+            return 0
+        }
+    }
+    return 1
+}
+
 sta::redirect_string_begin
 source $::env(SDC)
 check_setup -verbose
@@ -89,6 +107,15 @@ foreach line [split $text "\n"] {
 
     # Asynchronous resets are bounded by set_max_delay in place of an input delay
     if {[string match "*missing set_input_delay*" $heading] && $name in $::env(ASYNCHRONOUS_INPUTS)} {
+        continue
+    }
+
+    # A synchronizer input driven only by an asynchronous reset is timed by
+    # that reset's set_max_delay. check_setup still lists it because the
+    # path starts unclocked, so the endpoint passes only if every path to it
+    # is such a path delay.
+    if {[string match "*unconstrained endpoint*" $heading] && [bounded_by_reset $name]} {
+        puts "NOTE  $name is timed by a path delay from an asynchronous reset"
         continue
     }
 

@@ -6,10 +6,11 @@ include = ["signoff/aoede_mod.limits.toml", "signoff/feed_points.toml"]
 design  = "design.json"
 
 # The bench runs of the DRM+ frame position cases simulate 215 to 241 ms of
-# the block. On a synthesised netlist each took 15 to 17 minutes in gatesim,
-# and on a final netlist with its scan flops, tree and repair buffers none
-# ended within the sign-off's 20 minutes, so every time-out is doubled
-patience = 2
+# the block and take 15 to 19 minutes in gatesim on the synthesised netlist.
+# The final netlist, with its scan flops, clock tree and repair buffers, runs
+# 9 to 14 times slower (run 60), so those runs need up to about 4.5 hours.
+# Patience multiplies every time-out, and gatesim's 20 minutes become 6 hours.
+patience = 18
 
 # ----------------------------------------------------------------------------
 # Views from the flow

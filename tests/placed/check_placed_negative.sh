@@ -46,6 +46,10 @@ echo 'set_output_delay -clock uc_clk -max 13.7 [get_ports eg_ready]' >>"$work/mi
 # in_first without its input delay
 sed 's/{in_data\[\*\] in_first in_valid}/{in_data[*] in_valid}/' constraints/func.sdc >"$work/no_input_delay.sdc"
 
+# The resets without their path bound, which leaves the synchronizer input
+# of uc_rst_n untimed
+grep -v 'set_max_delay .* -from \[get_ports {rst_n uc_rst_n}\]' constraints/func.sdc >"$work/no_reset_bound.sdc"
+
 # The second macro of a master moved onto the first
 cat >"$work/overlap.py" <<'PYTHON'
 import sys
@@ -72,7 +76,7 @@ fi
 read -r moved fixed < <(grep -E '^u_\S+ u_\S+$' "$work/overlap_mutate.log" | tail -1)
 echo "      moved $moved onto $fixed"
 
-for file in "$work/missing_port.sdc" "$work/no_input_delay.sdc"; do
+for file in "$work/missing_port.sdc" "$work/no_input_delay.sdc" "$work/no_reset_bound.sdc"; do
     if cmp -s constraints/func.sdc "$file"; then
         echo "NEGATIVE TEST FAIL: $file equals the clean constraints"
         exit 1
@@ -86,7 +90,9 @@ check clean "$good_odb" constraints/func.sdc &
 check missing_port "$good_odb" "$work/missing_port.sdc" &
 check overlap "$work/overlap.odb" constraints/func.sdc &
 wait
-check no_input_delay "$good_odb" "$work/no_input_delay.sdc"
+check no_input_delay "$good_odb" "$work/no_input_delay.sdc" &
+check no_reset_bound "$good_odb" "$work/no_reset_bound.sdc" &
+wait
 
 # ----------------------------------------------------------------------------
 # Verdicts
@@ -125,9 +131,10 @@ expect_failure() {
 expect_failure missing_port "eg_ready" || failures=$((failures + 1))
 expect_failure overlap "macros .*${moved:-none}.* overlap" || failures=$((failures + 1))
 expect_failure no_input_delay "missing set_input_delay.*: in_first$" || failures=$((failures + 1))
+expect_failure no_reset_bound "unconstrained endpoint.*: u_sync_fifo_rd_reset\\." || failures=$((failures + 1))
 
 if ((failures)); then
-    echo "NEGATIVE TEST FAIL: $failures of 4 items"
+    echo "NEGATIVE TEST FAIL: $failures of 5 items"
     exit 1
 fi
 echo "NEGATIVE TEST PASS: every planted fault was caught"
