@@ -57,4 +57,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 57-eco1-access-trial,fbb2971,make eco1-layout with new cells moved until one via site of each pin is clear (287 of 318 moved; first route 38 pins and 32 held nets freed; round 1 230 violations and 241 nets; stopped in the route of round 6),not read,not read,not read,not run,not finished,not measured
 58-eco1-signoff,756e2f7 and 817e341,make eco1-layout with the strict access pass (423 of 454 covered cells moved; 23 held nets freed; second repair sized nothing at +0.140 ns); sign-off --record FAIL on gatesim time-outs of the three long ECO cases on the final netlist alone (30 checks pass; 1200 cells added; 2830 nets rerouted against 2850); own checks as release 1.1,+0.140,0.000,+0.060,not run,0 router; 0 DRC; LVS clean,1209440
 59-mends-layout,abe70bf,make layout of the RTL with ECO 1 and the mends F1 to F5 (12 threads; 2 h 07 min) then make handoff and the whole sign-off --record: SIGNOFF FAIL on electrical (5 pins of one net over 0.97 ns; worst 0.987 ns) and gatesim (three time-outs of the DRM+ frame structure runs) and faults (stale pending row); 28 checks pass; own checks: rules and compliance fail on the stale trunk row and end open once it is updated,+0.184,0.000,+0.063,0 overflow,0 router; 0 DRC; LVS clean,1212438
-60-signoff-eco,75fe467,make signoff-eco on run 59's final database with its sign-off parasitics (1 buffer copied; 1 driver sized up; 4 nets rerouted; 0 router violations) then make handoff RUN=60 and the whole sign-off --record (not ended when recorded),+0.184 (repair estimate),not read,+0.063 (repair estimate),not run,0 router,not read
+60-signoff-eco,75fe467 and 2ce954c,make signoff-eco on run 59's final database with its sign-off parasitics (1 buffer copied; 1 driver sized up; 4 nets rerouted; 0 router violations) then make handoff RUN=60 and the whole sign-off --record: SIGNOFF OPEN (30 checks pass; gatesim open on the three DRM+ frame structure runs of the final netlist; time-outs under a pending row); own checks open on trunk_layers,+0.184,0.000,+0.063,not run,0 router; 0 DRC; LVS clean,1212460

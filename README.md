@@ -88,7 +88,7 @@ kept in `doc/release_notes.rst`.
 | DRC, LVS | clean | 0 DRC markers (extra rules left out); LVS passes | 59 | abe70bf |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 75.0% | 59 | abe70bf |
 | Coverage | 90% of lines and branches | 99.9% and 99.8%, with written exclusions | 59 | abe70bf |
-| Landing checks | `.ci/run` passes | not run on this commit (see Status) | | |
+| Landing checks | `.ci/run` passes | CI PASS, 9 steps with an empty HOME, in 1 h 52 min beside a sign-off run (mutants 4,222 s) | | 75b1485 |
 
 ## Status
 
@@ -138,10 +138,15 @@ caught; the rule check and the compliance report failed on the stale trunk
 figures of release 1.1 and end open on run 59's figures once the row is up
 to date.
 
-Landing checks: `.ci/run` now runs the reset-path check and its planted
-copy as well. It was not run on this commit, and with the bench at about
-570 s of simulation and the mutants on top it will take longer than its
-former 25 minutes.
+Landing checks: `.ci/run` passed on commit 75b1485 from a fresh clone
+with an empty HOME (CI PASS, 9 steps). It ran beside a whole sign-off, at
+low priority, and took 1 h 52 min, of which the mutants took 4,222 s. The
+bench runs of the DRM+ frame structure cases, about three minutes each,
+keep it well above its aim of 20 minutes. The placed-design check passes
+the first stage of the `uc_rst_n` synchronizer of `clk`, which STA times
+under the resets' `set_max_delay` although `check_setup` lists it as
+unconstrained, only when every path to it is such a path delay. Its
+planted copy of the constraints without that bound fails on that pin.
 
 ## Layout of the repository
 
