@@ -28,7 +28,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_VARIANT=$(FLOW_VARIANT) SDC_FILE=$(SDC_FILE) \
        MAC_LANES=$(MAC_LANES) NUM_CORES=12
 
-.PHONY: model bench synth floorplan place congestion cts grt route finish eco route-eco signoff-eco eco-open-nets-test clean ci
+.PHONY: model bench synth floorplan place congestion cts grt route finish eco route-eco signoff-parasitics signoff-eco eco-open-nets-test clean ci
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LEF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -153,11 +153,15 @@ eco:
 	scripts/check_joined.sh $(RESULTS_DIR)/6_final.odb build/checks/joined/eco
 	$(call picture,6_final)
 
-# Repair of the routed block on the parasitics of the last whole sign-off
-# run (flow/signoff_eco.tcl), which routes only the nets that it touches;
-# the report and GDS steps then make 6_final again. Not part of make signoff.
-SIGNOFF_SPEF_DIR := $(CURDIR)/build/signoff/aoede_mod/parasitics
-signoff-eco:
+# Repair of the routed block on the sign-off's own extraction of it
+# (flow/signoff_eco.tcl), which routes only the nets that it touches; the
+# report and GDS steps then make 6_final again. The parasitics check alone
+# writes the same SPEF as a whole sign-off run, apart from its date line.
+SIGNOFF_SPEF_DIR := $(CURDIR)/build/signoff-parasitics/parasitics
+signoff-parasitics:
+	signoff run signoff/aoede_mod.toml --only parasitics -j 12 --out build/signoff-parasitics
+
+signoff-eco: signoff-parasitics
 	$(ORFS) ECO_SPEF_DIR=$(SIGNOFF_SPEF_DIR) RUN_SCRIPT=$(CURDIR)/flow/signoff_eco.tcl \
 	    RUN_LOG_NAME_STEM=6_eco run
 	$(call route_rounds,6_eco_route.odb,6_final.sdc,$(REPORTS_DIR)/6_eco_drc.rpt,1,6_eco_round)
@@ -486,6 +490,7 @@ signoff-run:
 # report with their committed copies, so the hand-off views come first.
 signoff:
 	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory signoff-eco
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \

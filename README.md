@@ -28,11 +28,12 @@ failed on five pins of one net 0.017 ns over the slew limit, on the gatesim
 time-outs below and on a stale pending row (`runs/59-mends-layout.rst`).
 Run 60 is `make signoff-eco` on run 59's final database with the
 parasitics of run 59's sign-off: it copied one buffer, sized up the
-driver of that net and rerouted 4 nets (`runs/60-signoff-eco.rst`). The
-layout of run 60 is rebuilt from committed files by `make layout`, `make
-handoff RUN=59` and `make signoff-run`, whose parasitics `make
-signoff-eco` then reads, and `make handoff RUN=60`, `make signoff-run`
-and `make own-checks` judge it.
+driver of that net and rerouted 4 nets (`runs/60-signoff-eco.rst`). `make
+signoff RUN=N` now rebuilds that layout in one command: `make layout`,
+then `make signoff-eco` on the parasitics check alone, whose SPEF equals
+the whole run's apart from its date line (compared on run 60's database),
+then the views, the whole sign-off and the own checks. The steps ran one
+by one in runs 59 and 60; the one command has not yet run end to end.
 
 The design is **not signed off**. The whole sign-off of run 60 ended SIGNOFF OPEN: every check passed but
 gatesim, which cannot pass: the three bench
@@ -181,7 +182,7 @@ database and the floorplan check. A step whose misses all stand in
 | `make place` | Global and detailed placement with timing repair |
 | `make cts`, `grt`, `route`, `finish`, `route-eco` | Each stage from the saved database of the stage before it; `route-eco` repairs the finished block on its own extraction scaled as sign-off scales it, routes the touched nets and the clock trunks again and makes 6_final again |
 | `make layout` | Placement to GDS, with the routed repair |
-| `make signoff RUN=N` | Rebuilds the layout from the sources, writes the hand-off views, runs the whole sign-off in both modes with `--record`, then the own checks; N is the run number that the compliance report names |
+| `make signoff RUN=N` | Rebuilds the layout from the sources, repairs it on the sign-off's extraction (`make signoff-eco`), writes the hand-off views, runs the whole sign-off in both modes with `--record`, then the own checks; N is the run number that the compliance report names |
 | `make signoff-run` | The whole sign-off alone, on the layout in `build/` |
 | `make own-checks` | Four-state run, reset paths of the RTL, scan shift on the final database, clock insertion, skew, clock-pin slew and SRAM lead at three corners, utilization and outline, yield rules, rule-compliance report, abstract against the database |
 | `make clock-picture RUN=N` | The clock tree over the units and SRAM macros of the final database, in `build/pictures/clock_tree.png` |
@@ -189,7 +190,7 @@ database and the floorplan check. A step whose misses all stand in
 | `make compliance`, `make abstract` | The rule-compliance report and the abstract LEF of the final database, each with its planted faults |
 | `make handoff RUN=N` | GDS, abstract LEF, rule-compliance report, Liberty per corner (one corner a session), netlist, SPEF, one SDC a mode and corner with the reference pins written out (checked by `make handoff-sdc-check`), and their SHA-256 sums in `build/handoff` |
 | `make reset-paths`, `make reset-paths-negative` | The reset-path check of the RTL, and the same on a planted copy that must fail |
-| `make signoff-eco` | Repair of the finished block on the parasitics of the last whole sign-off run, routing only the nets that it touches, then the report and GDS steps; not part of `make signoff` (run 60) |
+| `make signoff-eco` | Runs the sign-off's parasitics check alone (`make signoff-parasitics`, into `build/signoff-parasitics`), then repairs the finished block on that extraction, routing only the nets that it touches, and makes the report and GDS steps again (run 60) |
 | `make eco` | The finishing step again with the repair on extracted wires (`flow/eco.tcl`); not part of `make signoff`, and no run of it has yet ended |
 | `make ci` | The landing checks |
 
