@@ -58,3 +58,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 58-eco1-signoff,756e2f7 and 817e341,make eco1-layout with the strict access pass (423 of 454 covered cells moved; 23 held nets freed; second repair sized nothing at +0.140 ns); sign-off --record FAIL on gatesim time-outs of the three long ECO cases on the final netlist alone (30 checks pass; 1200 cells added; 2830 nets rerouted against 2850); own checks as release 1.1,+0.140,0.000,+0.060,not run,0 router; 0 DRC; LVS clean,1209440
 59-mends-layout,abe70bf,make layout of the RTL with ECO 1 and the mends F1 to F5 (12 threads; 2 h 07 min) then make handoff and the whole sign-off --record: SIGNOFF FAIL on electrical (5 pins of one net over 0.97 ns; worst 0.987 ns) and gatesim (three time-outs of the DRM+ frame structure runs) and faults (stale pending row); 28 checks pass; own checks: rules and compliance fail on the stale trunk row and end open once it is updated,+0.184,0.000,+0.063,0 overflow,0 router; 0 DRC; LVS clean,1212438
 60-signoff-eco,75fe467 and 2ce954c,make signoff-eco on run 59's final database with its sign-off parasitics (1 buffer copied; 1 driver sized up; 4 nets rerouted; 0 router violations) then make handoff RUN=60 and the whole sign-off --record: SIGNOFF OPEN (30 checks pass; gatesim open on the three DRM+ frame structure runs of the final netlist; time-outs under a pending row); own checks open on trunk_layers,+0.184,0.000,+0.063,not run,0 router; 0 DRC; LVS clean,1212460
+61-signoff-patience,75b1485,whole sign-off --record of run 60's final database with patience = 18: SIGNOFF PASS (31 checks pass; gatesim 24 of 24; the twelve long final-netlist runs 10898 to 12523 s CPU each),+0.184,0.000,+0.063,not run,0 router; 0 DRC; LVS clean,1212460

@@ -35,18 +35,13 @@ the whole run's apart from its date line (compared on run 60's database),
 then the views, the whole sign-off and the own checks. The steps ran one
 by one in runs 59 and 60; the one command has not yet run end to end.
 
-The design is **not signed off**. The whole sign-off of run 60 ended SIGNOFF OPEN: every check passed but
-gatesim, which cannot pass: the three bench
-runs of the DRM+ frame structure cases simulate 215 to 241 ms of the block,
-and on the final netlist none ends within the sign-off's 20-minute limit,
-which `patience = 2` does not raise although the sign-off's help says that
-it multiplies every tool's time-out. The row in `signoff/pending` starts
-with 'tool:', and the same runs repeated on the final netlist from the
-sign-off's own command files with no time limit stand in for it; those
-had not ended after 103 minutes, so the three runs are not verified on the
-final netlist. The rule
-check and the compliance report end open on clock trunk wire off Metal4 and
-Metal5 (`trunk_layers`).
+The whole sign-off of run 61, on run 60's layout, ends **SIGNOFF PASS**:
+31 checks pass, gatesim among them with all twelve long runs of the DRM+
+frame structure cases on the final netlist, which need about 3 to 3.5 hours
+each and were given 6 hours by `patience = 18` (`runs/61-signoff-patience.rst`).
+The design as a whole is **not signed off**, because two of the project's
+own checks, the rule check and the compliance report, end open on clock
+trunk wire off Metal4 and Metal5 (`trunk_layers`).
 
 Release 1.1 is commit 86e016d (run 48, `runs/48-release11-signoff.rst`),
 and release 1.0 is commit 2378522 (run 34); their views and figures are
@@ -60,14 +55,16 @@ needs a reason from a report, a review or a failing test.
 
 Each figure names the run that made it (records in `runs/`) and the commit
 of that run. Run 59 is the layout of commit abe70bf and its whole
-sign-off; run 60 changes four nets of it. The figures of the releases are
+sign-off; run 60 changes four nets of it, and run 61 is the whole sign-off of run
+60's layout again. The figures of the releases are
 kept in `doc/release_notes.rst`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Layout from RTL | from a clean checkout | synthesis to the routed repair and GDS in 2 h 07 min on twelve threads, views 11 min, 0 router violations | 59 | abe70bf |
 | Whole sign-off, modes `func` and `shift` | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; electrical (5 pins over the slew limit), gatesim (three time-outs) and faults (a stale pending row) fail | 59 | abe70bf |
-| Whole sign-off after the ECO | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass; gatesim open on the three long runs under the 'tool:' row | 60 | 2ce954c |
+| Whole sign-off after the ECO | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass; gatesim open on time-outs of the three long runs, then 40 minutes each | 60 | 2ce954c |
+| Whole sign-off of run 60's layout, patience 18 | SIGNOFF PASS | SIGNOFF PASS: 31 checks pass, gatesim 24 of 24 | 61 | 75b1485 |
 | Own checks after the ECO | pass, or open on listed misses | open on `trunk_layers` (rule check and compliance report); the other six pass | 60 | 2ce954c |
 | Setup, `func`, slow / typical / fast | slack >= 0 at 103 MHz | +0.184 / +2.487 / +3.575 ns | 59 | abe70bf |
 | Setup, `shift`, slow / typical / fast | slack >= 0 | +16.803 / +17.509 / +17.912 ns | 59 | abe70bf |
@@ -101,8 +98,6 @@ estimates wires with layer values fitted to the sign-off extraction
 
 Open, each listed in `signoff/pending`:
 
-- Gatesim of the three DRM+ frame structure runs on the final netlist: no
-  verdict within the sign-off's 20 minutes (a 'tool:' row, above).
 - Clock trunk wire off Metal4 and Metal5: 35 segments beyond the rule
   check's pin-access bound of 3.78 um and 42 exceptions in the compliance
   report, none over 10 um (run 59; release 1.1: 27 and 32). What remains
@@ -118,6 +113,13 @@ Open, each listed in `signoff/pending`:
   tests follow public implementations of ETSI ES 201 980 and EN 300 401 that
   agree with each other, because the stored text of the standards could not
   be read beyond the title page (design review C5, section 6).
+
+The mutants check passes its bars with seven survivors that no test
+catches yet (run 61): `u_ingress.dab_claim_symbol` and
+`u_frame_timer.drm_at_build0` and `u_drm_mapper.engine_level_run` without
+their reset, one case of the MAC engine's coefficient lookup stuck at 1, the
+DAB mapper's reset clock inverted, `read_pending` of `u_symbol_dab1` stuck
+at 1, and the reset term of the MAC engine's clock gate stuck at 1.
 
 Not covered by any test or check: the two weaknesses of the mends F4 and
 F5 in design review section 9 (a late resolving synchronizer stage, and
@@ -202,7 +204,4 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD
 and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2
 kit in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff` counts as signed off.
-One check of the command cannot serve this design: its gatesim limit of 20
-minutes a run is not raised by `patience`, so the three long bench runs
-stand in `signoff/pending` under a row that starts with 'tool:', and the
-same runs on the final netlist with no time limit stand in for them.
+No check of the command is open under a row that starts with 'tool:'.
