@@ -441,12 +441,15 @@ the open items below (design review, section 6).
 11 Sign-off status
 ==================
 
-The block is not signed off. Run 48, the release run of 1.1, ended in
-SIGNOFF PASS with 30 checks passing in both modes at every corner, with
-``--record``, and the release bars of the sign-off passed on its build.
-Of the project's own checks, the four-state run, the scan shift, the clock
-check, the utilization check and the abstract check passed. The rule
-check and the compliance report end open on the ``trunk_layers`` row
-alone, with 27 clock trunk segments off Metal4 and Metal5 and 32
-exceptions of the report. The open items are listed in
+The block is not signed off. The current layout (run 60, the RTL with
+ECO 1 and the mends of design review section 9) ended SIGNOFF PASS in the
+whole sign-off of run 61, with 31 checks passing in both modes at every
+corner and ``--record``. Of the project's own checks, run on the same
+database in run 60, the four-state run, the reset-path check, the scan
+shift, the clock check, the utilization check and the abstract check
+passed. The rule check and the compliance report end open on the
+``trunk_layers`` row alone, with 35 clock trunk segments off Metal4 and
+Metal5 and 42 exceptions of the report. No release has been named from
+this layout, so the release bars were not run on it. Release 1.1 (run 48)
+is described in the release notes. The open items are listed in
 ``signoff/pending`` and in the project README, section Status.
