@@ -538,8 +538,8 @@ the following clean-up has finished:
    2.
 3. ``in_req`` is ``5'b00000`` from the second cycle after the TIMING
    packet is parsed until the clean-up ends, then rises to ``5'b11111``,
-   except that the bit of a cell packet still arriving stays low until its
-   last word. It rises at most 8,227 ``clk`` cycles after the TIMING packet
+   except that the bit of a cell packet still arriving can stay low until
+   its last word. It rises at most 8,227 ``clk`` cycles after the TIMING packet
    is parsed.
 
 The symbol buffers keep their play and build roles through the clean-up.
