@@ -72,6 +72,8 @@ module symbol_store (
     logic        dab_data_sel;
     logic        drm_data_sel;
     logic [1:0]  ifft_data_sel;
+    logic        dab_role_sel;
+    logic        drm_role_sel;
 
     // Build requester per class
     assign dab_ifft  = ifft_mem_req & ~ifft_target;
@@ -90,11 +92,27 @@ module symbol_store (
     assign drm_any_wdata = drm_ifft ? ifft_mem_wdata : drm_build_wdata;
     assign drm_any_wmask = drm_ifft ? ifft_mem_wmask : drm_build_wmask;
 
+    // Roles one cycle after the take
+    // With six or more lanes the last read of a step is presented in the
+    // cycle after the take of the next step, when the play selects have
+    // already swapped. The macros are routed, and the read selects taken, by
+    // copies one cycle late. The copies steer macro pins, so they are reset
+    // synchronously.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            dab_role_sel <= 1'b0;
+            drm_role_sel <= 1'b0;
+        end else begin
+            dab_role_sel <= dab_play_sel;
+            drm_role_sel <= drm_play_sel;
+        end
+    end
+
     // Play role or build role per macro
     always_comb begin
         for (int m = 0; m < 4; m++) begin
             logic play;
-            play = (m < 2) ? (dab_play_sel == m[0]) : (drm_play_sel == m[0]);
+            play = (m < 2) ? (dab_role_sel == m[0]) : (drm_role_sel == m[0]);
             if (play) begin
                 mem_req[m]   = (m < 2) ? dab_play_req : drm_play_req;
                 mem_we[m]    = 1'b0;
@@ -126,13 +144,13 @@ module symbol_store (
             ifft_data_sel <= 2'd0;
         end else begin
             if (dab_play_req) begin
-                dab_read_sel <= dab_play_sel;
+                dab_read_sel <= dab_role_sel;
             end
             if (drm_play_req) begin
-                drm_read_sel <= drm_play_sel;
+                drm_read_sel <= drm_role_sel;
             end
             if (ifft_read) begin
-                ifft_read_sel <= ifft_target ? {1'b1, ~drm_play_sel} : {1'b0, ~dab_play_sel};
+                ifft_read_sel <= ifft_target ? {1'b1, ~drm_role_sel} : {1'b0, ~dab_role_sel};
             end
             read_pending <= {ifft_read, drm_play_req, dab_play_req};
             if (read_pending[0]) begin
@@ -150,5 +168,11 @@ module symbol_store (
     assign dab_play_rdata = mem_rdata[{1'b0, dab_data_sel}];
     assign drm_play_rdata = mem_rdata[{1'b1, drm_data_sel}];
     assign ifft_mem_rdata = mem_rdata[ifft_data_sel];
+
+    // No build access in the cycle after a swap
+    assert property (@(posedge clk) disable iff (!rst_n)
+        (dab_role_sel == dab_play_sel) || !dab_any_req);
+    assert property (@(posedge clk) disable iff (!rst_n)
+        (drm_role_sel == drm_play_sel) || !drm_any_req);
 
 endmodule
