@@ -28,7 +28,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_VARIANT=$(FLOW_VARIANT) SDC_FILE=$(SDC_FILE) \
        MAC_LANES=$(MAC_LANES) NUM_CORES=12
 
-.PHONY: model bench synth floorplan place congestion cts grt route finish eco route-eco signoff-parasitics signoff-eco eco-open-nets-test clean ci
+.PHONY: model bench bench-lanes synth floorplan place congestion cts grt route finish eco route-eco signoff-parasitics signoff-eco eco-open-nets-test clean ci
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LEF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -51,15 +51,51 @@ endef
 # Model and bench
 # ----------------------------------------------------------------------------
 # The model checks its IFFT and regenerates the bench vectors, which must
-# equal the committed ones
+# equal the committed ones. tests/cases/reset_paths holds the planted patch
+# of the reset path check, which the model does not write.
 model:
 	python3 model/check_ifft.py
 	rm -rf build/model/cases
 	python3 model/gen_cases.py --out build/model/cases
-	diff -r build/model/cases tests/cases
+	python3 model/gen_cases.py --lanes 8 --out build/model/cases back_to_back
+	diff -r -x reset_paths build/model/cases tests/cases
 
 bench:
 	signoff run signoff/aoede_mod.toml --only design,bench --out build/signoff-bench
+
+# The sign-off bench is built at the default lane count. This one is built at
+# eight lanes with the kit's SRAM models and runs the cases of
+# tests/cases/lanes8. BENCH_RTL points it at another copy of the RTL.
+BENCH_LANES     := 8
+BENCH_RTL       ?= rtl
+BENCH_LANES_DIR ?= build/bench/lanes$(BENCH_LANES)
+BENCH_TIMEOUT   ?= 1800
+BENCH_SOURCES    = $(addprefix $(BENCH_RTL)/,$(notdir $(shell python3 -c \
+                   'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
+BENCH_LANES_RUNS = "+test=back_to_back +seed=7"
+
+bench-lanes:
+	rm -rf $(BENCH_LANES_DIR)
+	mkdir -p $(BENCH_LANES_DIR)
+	tests/unit/kit_models.sh
+	nice verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	    --timescale 1ns/1ps -DFUNCTIONAL -DBENCH_LANES -GMAC_LANES=$(BENCH_LANES) \
+	    --top-module aoede_mod_tb --Mdir $(BENCH_LANES_DIR)/obj -o aoede_mod_tb \
+	    build/sim/kit_models.sv $(BENCH_SOURCES) tb/aoede_mod_tb.sv \
+	    > $(BENCH_LANES_DIR)/build.log 2>&1 || { tail -30 $(BENCH_LANES_DIR)/build.log; exit 1; }
+	@status=0; run=0; \
+	for plusargs in $(BENCH_LANES_RUNS); do \
+	    run=$$((run + 1)); log=$(BENCH_LANES_DIR)/run$$run.log; \
+	    echo "=== $$plusargs +period_ns=9.708"; \
+	    nice timeout $(BENCH_TIMEOUT) $(BENCH_LANES_DIR)/obj/aoede_mod_tb $$plusargs +period_ns=9.708 \
+	        > $$log 2>&1; code=$$?; \
+	    grep -E "^(test|uc reset|BENCH|%Error)|Assertion|egress samples compared" $$log; \
+	    if [ $$code -eq 124 ]; then echo "time-out after $(BENCH_TIMEOUT) s"; fi; \
+	    if [ $$code -ne 0 ] || ! grep -q "^BENCH PASS" $$log \
+	        || grep -qE "BENCH FAIL|Assertion failed|%Error" $$log; then status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "BENCH LANES FAIL: MAC_LANES $(BENCH_LANES), $(BENCH_RTL)"; exit 1; fi; \
+	echo "BENCH LANES PASS: MAC_LANES $(BENCH_LANES), $(BENCH_RTL)"
 
 # ----------------------------------------------------------------------------
 # Physical design

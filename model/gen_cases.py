@@ -15,14 +15,17 @@ from aoede_model import interp                               # noqa: E402
 from aoede_model import packets as pk                       # noqa: E402
 from aoede_model.fixed import pack                           # noqa: E402
 from aoede_model.mappers import dab_frequency_map            # noqa: E402
+from aoede_model.tables import DRM_TAPS, STEP_CYCLES, compile_schedule  # noqa: E402
 from aoede_model.top import (DAB_FRAME_STEPS, DAB_GUARD_STEPS, DAB_NULL_STEPS,  # noqa: E402
-                             DAB_SYMBOL_STEPS, DRM_SYMBOL_STEPS, Modulator)
+                             DAB_SYMBOL_STEPS, DRM_FRAME_STEPS, DRM_GUARD_STEPS,
+                             DRM_SYMBOL_STEPS, DRM_USEFUL_STEPS, Modulator)
 
 # ----------------------------------------------------------------------------
 # File formats
 # ----------------------------------------------------------------------------
-# Every case is written as two files in tests/cases/, read by $readmemh. Entry
-# 0 of each file is the number of entries that follow.
+# Every case is written as two files in tests/cases/, read by $readmemh, and a
+# case of one lane count N in tests/cases/lanesN/. Entry 0 of each file is the
+# number of entries that follow.
 #
 #   NAME.stream.hex   36-bit entries: [35:33] action, [32] in_first, [31:0]
 #                     data. Action 0 sends the word. Actions 1 and 2 send a
@@ -467,6 +470,112 @@ CASES = {
 }
 
 
+# ----------------------------------------------------------------------------
+# Cases of one lane count
+# ----------------------------------------------------------------------------
+# Written to lanes<N>/ below the frozen cases, for the bench built with
+# MAC_LANES = N. The DRM+ frame structure is that of ECO 1.
+BACK_TO_BACK_DAB = 392216
+BACK_TO_BACK_DRM = 399117
+
+
+class LateRead:
+
+    # Takes the word of the last play read of a step (count 23) from the next
+    # symbol's buffer in the last step of the DRM+ symbols that end at the
+    # given steps. That is the read a symbol store gives when it routes the
+    # read by the roles that have already swapped, so a case that is to catch
+    # it must change its output here.
+    def __init__(self, model, lanes, boundaries):
+        windows = compile_schedule(lanes)["windows"]
+        taps = DRM_TAPS[lanes]
+        drm_input = model._drm_input
+
+        def late(channel):
+            values = drm_input(channel)
+            if values is None or model.steps + 1 not in boundaries:
+                return values
+            parity = values["n0"] % 2
+            word = windows[("drm", parity)]["reads"].get(STEP_CYCLES - 1)
+            if word is None or word[0] != channel:
+                return values
+            following = model.drm_build[channel]
+            samples = list(values["samples"])
+            for tap in range(taps):
+                if (tap + 1 - parity) >> 1 == word[1]:
+                    index = (values["n0"] - tap) % len(samples)
+                    samples[index] = following[index]
+            return dict(values, samples=samples)
+
+        model._drm_input = late
+
+
+def case_back_to_back(lanes, steps):
+    # DAB and the four DRM+ channels, peak reduction off and no DAB cells, so
+    # every DAB symbol from 2 on is late and built from zero bits. Symbol 0
+    # of the DRM+ frame is built at step 243 and plays from step 10,483. The
+    # bench releases uc_rst_n shortly before DRM+ symbols 1 and 2 start, so
+    # that the engine takes its steps back to back across both boundaries.
+    # The DRM+ levels are six times those of the workload, because the last
+    # tap of phase 17 is 5 / 32768 and a wrong operand must move the output.
+    schedule = compile_schedule(lanes)
+    last_n0 = ((DRM_SYMBOL_STEPS - 1 - DRM_GUARD_STEPS) % DRM_USEFUL_STEPS) // 18
+    if STEP_CYCLES - 1 not in schedule["windows"][("drm", last_n0 % 2)]["reads"]:
+        raise AssertionError("at %d lanes the last step of a DRM+ symbol has no play read in count %d"
+                             % (lanes, STEP_CYCLES - 1))
+
+    generator = random.Random(6)
+    registers = workload_registers(peak_enable=False, drm_level4=12000, drm_unit16=5400,
+                                   drm_pilot=15000)
+    prs = pk.prs_words_from_phases(pk.standard_prs_phases())
+    stream = packet(pk.config_packet(registers))
+    stream += tables(registers, prs)
+    stream += drm_frames(generator, positions=range(4))
+    stream += packet(pk.timing_packet(True, BACK_TO_BACK_DAB, BACK_TO_BACK_DRM))
+
+    count = LEAD_ZEROS + egress_at_step(steps)
+    model = Modulator(lanes, drm_structure="eco1")
+    samples = model.run(stream, count)
+    leading_zeros_hold(samples)
+    played = [outcome for _, _, _, outcome in model.drm_positions]
+    if played != ["played"] * 4:
+        raise AssertionError("back_to_back expects all four DRM+ frames played, got %s"
+                             % model.drm_positions)
+    late = [symbol for _, symbol in model.late_symbols]
+    if not late or late != list(range(2, len(late) + 2)):
+        raise AssertionError("back_to_back expects every DAB symbol late, got %s" % model.late_symbols)
+
+    # Each boundary must show the late read within 40 samples
+    frame_start = DRM_FRAME_STEPS - BACK_TO_BACK_DRM
+    boundaries = [frame_start + symbol * DRM_SYMBOL_STEPS for symbol in (1, 2)]
+    if boundaries[-1] + 20 >= steps:
+        raise AssertionError("back_to_back ends before DRM+ symbol 2 has shown")
+    faulty = Modulator(lanes, drm_structure="eco1")
+    LateRead(faulty, lanes, boundaries)
+    other = faulty.run(stream, count)
+    shown = []
+    for boundary in boundaries:
+        first = LEAD_ZEROS + egress_at_step(boundary)
+        window = range(first, first + 40)
+        differ = [index for index in window if other[index] != samples[index]]
+        if not differ:
+            raise AssertionError("back_to_back: a late read at step %d leaves the output unchanged" % boundary)
+        shown.append(differ[0])
+    if any(other[index] != samples[index] for index in range(shown[0])):
+        raise AssertionError("back_to_back: the late read changes samples before its boundary")
+
+    notes = ("back_to_back: %d steps, ECO 1 frame structure, DAB symbols %d to %d late, "
+             "DRM+ symbols 1 and 2 start at steps %d and %d, last DRM+ n0 %d, "
+             "a late read there first changes samples %d and %d"
+             % (steps, late[0], late[-1], boundaries[0], boundaries[1], last_n0, shown[0], shown[1]))
+    return stream, samples, notes
+
+
+LANE_CASES = {
+    "back_to_back": (case_back_to_back, 31200),
+}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -474,15 +583,24 @@ def main():
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("cases", nargs="*", default=list(CASES))
     arguments = parser.parse_args()
+    for name in arguments.cases:
+        if name not in CASES and name not in LANE_CASES:
+            parser.error("unknown case %s" % name)
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     for name in arguments.cases:
-        builder, steps = CASES[name]
+        if name in LANE_CASES:
+            builder, steps = LANE_CASES[name]
+            folder = out / ("lanes%d" % arguments.lanes)
+        else:
+            builder, steps = CASES[name]
+            folder = out
         stream, samples, notes = builder(arguments.lanes, steps)
-        write_hex(out / (name + ".stream.hex"), "%s, MAC_LANES %d" % (notes, arguments.lanes),
+        folder.mkdir(parents=True, exist_ok=True)
+        write_hex(folder / (name + ".stream.hex"), "%s, MAC_LANES %d" % (notes, arguments.lanes),
                   stream_entries(stream), 9)
-        write_hex(out / (name + ".expect.hex"), "%s, MAC_LANES %d, first nonzero sample %s"
+        write_hex(folder / (name + ".expect.hex"), "%s, MAC_LANES %d, first nonzero sample %s"
                   % (notes, arguments.lanes, first_nonzero(samples)),
                   [pack(sample) for sample in samples], 8)
         print("%-9s %6d stream entries %6d samples  %s" % (name, len(stream), len(samples), notes))

@@ -40,6 +40,9 @@ step() {
 # ----------------------------------------------------------------------------
 step signoff-ci signoff run signoff/aoede_mod.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
+# The sign-off bench is built at four lanes, this one at eight
+step bench-lanes make bench-lanes
+
 # ----------------------------------------------------------------------------
 # Reset paths of the RTL
 # ----------------------------------------------------------------------------

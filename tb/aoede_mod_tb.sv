@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module aoede_mod_tb;
+module aoede_mod_tb #(
+    parameter int MAC_LANES = 4
+);
 
     // ------------------------------------------------------------------------
     // Sizes and limits
@@ -22,6 +24,13 @@ module aoede_mod_tb;
 
     // Egress sample that opens DAB symbol 2 after a start at DAB position 0
     localparam int  DAB_SYMBOL2   = LEAD_SAMPLES + 2 * (5312 + 5104);
+
+    // Egress samples that open DRM+ symbols 1 and 2 after a start at DRM+
+    // position 399,117 (back_to_back case)
+    localparam int  DRM_FRAME_LEAD  = 409600 - 399117;
+    localparam int  DRM_SYMBOL1     = LEAD_SAMPLES + 2 * (DRM_FRAME_LEAD + 10240);
+    localparam int  DRM_SYMBOL2     = LEAD_SAMPLES + 2 * (DRM_FRAME_LEAD + 2 * 10240);
+    localparam int  BOUNDARY_LEAD   = 43;
 
     localparam logic [31:0] TIMING_HEADER = 32'h7000_0002;
 
@@ -52,7 +61,15 @@ module aoede_mod_tb;
     logic [7:0]  scan_in;
     logic [7:0]  scan_out;
 
+    // The netlists of the gate-level runs have no parameters, so the lane
+    // count is passed only in the builds that define BENCH_LANES
+`ifdef BENCH_LANES
+    aoede_mod #(
+        .MAC_LANES (MAC_LANES)
+    ) dut (
+`else
     aoede_mod dut (
+`endif
         .clk       (clk),
         .rst_n     (rst_n),
         .in_data   (in_data),
@@ -743,6 +760,8 @@ module aoede_mod_tb;
             gaps      = 1'b1;
         end else if (test_name == "peak") begin
             case_name = "peak";
+        end else if (test_name == "back_to_back") begin
+            case_name = $sformatf("lanes%0d/back_to_back", MAC_LANES);
         end else if (test_name == "test_mode") begin
             test_mode = 1'b1;
         end else if (test_name == "eco1") begin
@@ -755,6 +774,10 @@ module aoede_mod_tb;
             fail("unknown test");
         end
 
+`ifndef BENCH_LANES
+        if (MAC_LANES != 4)
+            fail("MAC_LANES other than 4 reaches the design only with BENCH_LANES defined");
+`endif
         load_case(case_name);
         if (target_samples == 0)
             target_samples = compare_from + expect_count;
@@ -805,6 +828,8 @@ module aoede_mod_tb;
             run_uc_reset();
         else if (test_name == "both_resets")
             run_both_resets();
+        else if (test_name == "back_to_back")
+            run_back_to_back();
         else
             wait_samples(target_samples);
         if (test_name == "throughput")
@@ -911,6 +936,20 @@ module aoede_mod_tb;
         wait_samples(DAB_SYMBOL2 - 1024 - 16 - 100);
         uc_reset_and_resync(reset_length());
         wait_samples(DAB_SYMBOL2 + 200);
+    endtask
+
+    // uc_clk reset alone, released about 43 steps before DRM+ symbol 1 and
+    // again before symbol 2 starts, first at the minimum length and then one
+    // uc_clk period longer. The FIFO refills for about 170 steps after each
+    // release, so the engine takes its steps back to back across the
+    // boundary, and at six and eight lanes the last DRM+ play read of a
+    // symbol is presented in the first cycle after the roles have swapped.
+    task automatic run_back_to_back();
+        wait_samples(DRM_SYMBOL1 - LEAD_SAMPLES - 16 - 2 * BOUNDARY_LEAD);
+        uc_reset_and_resync(reset_length());
+        wait_samples(DRM_SYMBOL2 - LEAD_SAMPLES - 16 - 2 * BOUNDARY_LEAD);
+        uc_reset_and_resync(reset_length() + UC_PERIOD);
+        wait_samples(target_samples);
     endtask
 
     // test_mode high: both resets bypass their synchronizers, and the FIFO

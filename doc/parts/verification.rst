@@ -54,6 +54,8 @@ the position from there as the mapper does.
 ``model/gen_cases.py`` writes each case as two files in ``tests/cases/``,
 which ``$readmemh`` reads. Both begin with comment lines that name the
 generator, and the first entry of each is the number of entries that follow.
+A case made for one lane count is placed in a folder named for it
+(``tests/cases/lanes8/`` for ``MAC_LANES`` = 8).
 
 The stream file has one 36-bit entry per word or action, coded as follows.
 
@@ -121,6 +123,14 @@ each run within about 20 seconds of simulation.
        packet of the standard phases follows the TIMING packet, one payload
        word an egress sample, and must be discarded.
      - 8,200 steps, 17,424 samples
+   * - ``lanes8/back_to_back``
+     - For ``MAC_LANES`` = 8, with the ECO 1 frame structure. DAB and four
+       DRM+ channels, peak reduction off, DRM+ levels six times those of the
+       workload. No DAB cells are sent, so DAB symbols 2 to 6 are late and
+       built from zero bits. TIMING starts DAB at position 392,216 and DRM+
+       at position 399,117, so the DRM+ frame plays from step 10,483 and
+       symbols 1 and 2 start at steps 20,723 and 30,963.
+     - 31,200 steps, 63,424 samples
 
 The generator checks every case with the model before it writes it. The
 first 1,024 samples are zero in every case. The workload has no late symbol
@@ -130,6 +140,18 @@ without its faulty packets and with and without CONFIG D and C, has symbols
 stored. In the protocol case the sum of the rotated signals passes the upper
 and the lower 16-bit limit at least once each while DAB and DRM+ play
 together, so the limiter of the MAC engine is used. The peak case finds peaks at window addresses 256q and 256q + 255.
+
+The ``back_to_back`` case plays all four DRM+ frames and has every DAB
+symbol late. The generator refuses a lane count whose read table has no
+DRM+ play read in count 23 for the odd n0 of the last step of a symbol
+(n0 = 511). It also runs the model with the word of that read taken from
+the next symbol's buffer in the last step of DRM+ symbols 0 and 1, which
+is what a symbol store that routes the read by the swapped roles returns,
+and requires that output to differ within 40 samples of each boundary. It
+first differs at samples 42,475 and 62,967. The DRM+ levels are raised
+because the tap that this read feeds is 5 / 32,768 in phase 17, and at the
+levels of the workload a wrong word changed no sample with any of four
+sets of frame data.
 
 9.3 Testbench
 -------------
@@ -181,7 +203,8 @@ seen. They must continue the sequence, which allows for the samples lost in
 the FIFO. After ``rst_n`` the encoder restarts the stream with a header in
 the first cycle after the release, and the checker starts again at sample 0.
 Every reset pulse lasts four ``uc_clk`` periods plus 0.5 ns, the minimum
-length of section 6.2.
+length of section 6.2, except the second pulse of ``back_to_back``, which is
+one period longer.
 
 For a stop the encoder sends a TIMING packet with run = 0 in place of the
 next header, waits 16 cycles and then until ``in_req`` is ``5'b11111``, and
@@ -319,6 +342,46 @@ check was not part of that run.
      - 12.000
      - 12
      - ``test=throughput``
+
+The bench takes ``MAC_LANES`` as a parameter, 4 by default, and the
+sign-off bench is built at the default. The parameter is passed to
+``aoede_mod`` only when ``BENCH_LANES`` is defined, because the netlists of
+the gate-level runs have no parameters, and a run with another value and no
+``BENCH_LANES`` fails at once. ``make bench-lanes`` builds the bench with
+Verilator at ``MAC_LANES`` = 8 with the kit's SRAM models and runs the run
+below at the true clocks, ``clk`` at 9.708 ns and ``uc_clk`` at 30.517 ns.
+The target fails on a mismatch, an assertion, a missing case file, or a run
+longer than 30 minutes, and it is a step of the landing checks. Each of
+these failures was seen once, with the symbol store of commit 747771a, with
+an added assertion in that store, with a limit of 2 s, and with an expect
+folder that does not exist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Plusargs
+     - Case
+     - Checks
+   * - ``+test=back_to_back +seed=7``
+     - lanes8/back_to_back
+     - ``uc_rst_n`` alone at the minimum length, released about 43 steps
+       before DRM+ symbol 1 starts, then one ``uc_clk`` period longer
+       before symbol 2. The FIFO refills for about 170 steps after each
+       release, so the engine takes its steps back to back across both
+       boundaries, and the play read of count 23 in the last step of
+       symbols 0 and 1 is presented in the cycle after the roles swap.
+       Every sample is compared, with the resynchronization of section 9.3
+       after each pulse.
+
+With the symbol store of commit 747771a, which routed that read by the
+swapped roles, the run fails at egress sample 42,475 (I = 7,370 against
+7,369), as the model predicts. A copy of the bench without the first pulse
+fails at sample 62,967, so either boundary catches the fault alone. The
+DAB read of count 23, which the read tables give at 7 and 8 lanes for even
+n0, cannot meet a swap. The last step of DAB symbols 1 to 75 has n0 =
+2,047, and the null symbol before symbol 1 plays nothing. The run therefore
+places no DAB boundary.
 
 9.5 Review cases
 ----------------
@@ -497,8 +560,9 @@ bench allows, or its outcome depends on the cycle at which a word arrives.
   ``PEAK_THRESHOLD`` while running, whose quarter of adoption depends on the
   arrival cycle.
 - A DAB frame with ``dab_enable`` low, in which the cells are consumed and
-  the output is silent, and ``MAC_LANES`` other than 4. The vectors are
-  generated for 4 lanes.
+  the output is silent. ``MAC_LANES`` other than 4, apart from the
+  ``back_to_back`` run at 8 lanes. The other vectors are generated for 4
+  lanes, and lane counts 5 to 7 have no bench run.
 - Scan shift and ``scan_en``, which have their own scripts. ``test_mode``
   is covered only in functional operation by the ``test_mode`` run.
 - ``eg_i`` and ``eg_q`` during a reset, where the interface specification
