@@ -752,3 +752,35 @@ asynchronously asserted reset, so a flop can still go metastable at the
 edge at which the reset arrives, and its macro pin then settles late in
 that cycle. Neither is modelled by the bench or by the check.
 
+
+10 Faults found after run 61
+============================
+
+One fault was found at lane counts that the block supports but is not laid
+out at. It is mended in the RTL, and its bench run fails on the RTL of
+commit 747771a and passes after the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F7
+     - With six or eight MAC lanes and steps back to back (after
+       ``uc_rst_n`` alone, or with ``clk`` below about 98.5 MHz), the DRM+
+       play read of count 23 in the last step of a symbol is presented in
+       the cycle after the take that swaps the roles. The symbol store
+       routed it by the new role, so that step took its last operand from
+       the next symbol's buffer. S of the step was wrong by about one LSB
+       at the usual levels.
+     - Medium
+     - The symbol store routes the macros and takes the read selects by
+       copies of the play selects one cycle late. An assertion checks
+       that no build request falls in the cycle after a swap.
+     - ``make bench-lanes``: run ``back_to_back`` at eight lanes, a
+       ``uc_rst_n`` release 43 steps before DRM+ symbols 1 and 2. The old
+       symbol store fails at sample 42,475.

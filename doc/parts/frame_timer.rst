@@ -78,16 +78,28 @@ built. ``dab_play_sel`` and ``drm_play_sel`` name the played buffer. At the
 take of the first step of a symbol the roles swap, and the buffer that has
 just stopped playing is handed to the build of the next symbol. ``dab_sel``
 of a first step already names the new buffer, so the select of a taken step
-always equals the play select after its take. In the symbol store each
-read-data select (DAB play, DRM+ play and IFFT) takes the macro of a read
-when its data arrives and holds it until the next read's data, because the
-lanes use the last word of a step for up to three cycles after it arrives,
-when the roles may already have swapped.
+always equals the play select after its take.
 
-The swap and the job start follow the take, so the play-out must issue its
-last read of a step's buffer before it takes the next step. Because the
-interpolation reads only the symbol's own buffer, nothing of the previous
-symbol is read after the swap.
+The play-out presents the reads of a step in cycles 1 to 24 after its take
+(section 4.5.3). With steps back to back, the read of cycle 24 falls in the
+first cycle after the take of the next step, when the play select has
+already swapped. With four or five lanes no step reads in that cycle. With
+six or eight lanes a DRM+ step with odd n0 does, and the last step of a
+DRM+ symbol has n0 = 511. At seven and eight lanes a DAB step with even n0
+reads in that cycle too, but the last step of a DAB symbol has n0 = 2,047,
+so it cannot meet a swap. The symbol store therefore routes the macros
+by copies of the play selects one cycle late (``dab_role_sel``,
+``drm_role_sel``), so every play read reaches the buffer of its own step.
+The build side sees its role one cycle late as well. No build access falls
+in the first cycle after a swap, because the first access of a job comes at
+least two cycles after the take that starts it, and an assertion in the
+symbol store checks this. Each read-data select (DAB play, DRM+ play and
+IFFT) takes its macro from the same copies when a read is presented and
+holds it until the next read's data, because the lanes use the last word of
+a step for up to three cycles after it arrives.
+
+Because the interpolation reads only the symbol's own buffer, nothing of
+the previous symbol is read after the last step of that symbol.
 
 The DAB roles swap at the start of symbols 1 to 76. There is no swap at the
 frame start, since the null symbol plays nothing. The DRM+ roles swap at the
