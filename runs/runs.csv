@@ -59,3 +59,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 59-mends-layout,abe70bf,make layout of the RTL with ECO 1 and the mends F1 to F5 (12 threads; 2 h 07 min) then make handoff and the whole sign-off --record: SIGNOFF FAIL on electrical (5 pins of one net over 0.97 ns; worst 0.987 ns) and gatesim (three time-outs of the DRM+ frame structure runs) and faults (stale pending row); 28 checks pass; own checks: rules and compliance fail on the stale trunk row and end open once it is updated,+0.184,0.000,+0.063,0 overflow,0 router; 0 DRC; LVS clean,1212438
 60-signoff-eco,75fe467 and 2ce954c,make signoff-eco on run 59's final database with its sign-off parasitics (1 buffer copied; 1 driver sized up; 4 nets rerouted; 0 router violations) then make handoff RUN=60 and the whole sign-off --record: SIGNOFF OPEN (30 checks pass; gatesim open on the three DRM+ frame structure runs of the final netlist; time-outs under a pending row); own checks open on trunk_layers,+0.184,0.000,+0.063,not run,0 router; 0 DRC; LVS clean,1212460
 61-signoff-patience,75b1485,whole sign-off --record of run 60's final database with patience = 18: SIGNOFF PASS (31 checks pass; gatesim 24 of 24; the twelve long final-netlist runs 10898 to 12523 s CPU each),+0.184,0.000,+0.063,not run,0 router; 0 DRC; LVS clean,1212460
+62-role-copies-layout,443687b and c103d4f,make layout of the RTL with the mend F7 (12 threads; 1 h 31 min) then make signoff-eco (nothing to repair) and make handoff RUN=62; sign-off of every check but gatesim SIGNOFF PARTIAL with 30 checks passing and none failing; own checks open on trunk_layers (30 segments; 36 exceptions); whole sign-off not run,+0.297,0.000,+0.066,0 overflow,0 router; 0 DRC; LVS clean,1210364

@@ -7,41 +7,44 @@ upconverter. The block is hardened flat in IHP SG13G2 with ten SRAM macros.
 The core clock `clk` runs at 103 MHz and samples leave on the upconverter
 clock `uc_clk` at 32.768 MHz, one every four cycles.
 
-![Routed layout of run 60, the RTL with ECO 1 and the mends F1 to F5](runs/pictures/route_run60.png)
+![Routed layout of run 62, the RTL with ECO 1 and the mends F1 to F7](runs/pictures/route_run62.png)
 
 ![Clock tree of release 1.0 over the units, each logic cell in the unit of the registers that it feeds (run 34)](runs/pictures/clock_tree.png)
 
 The RTL now holds the DRM+ frame structure of ECO 1 (specification,
-section 10) and the mends of the six faults in design review section 9:
-the read-data select of the symbol store (F1), table packets behind a
+section 10) and the mends of the faults in design review sections 9 and
+10: the read-data select of the symbol store (F1), table packets behind a
 starting TIMING packet (F2), the first step of a restart (F3), the reset of
 the FIFO write side by `uc_rst_n` (F4), synchronous resets at every SRAM
-macro pin (F5), and hand-off constraints that read on their own (F6). Each
-has a bench test, or the reset-path check, that fails on the RTL of commit
-95913e2 and passes now. The outline is the re-freeze's, taken from the
-freeze's cell area (`FREEZE_CELL_AREA_UM2` in `flow/config.mk`), since the
-RTL with ECO 1 synthesises to 2% more cell area than that.
+macro pin (F5), hand-off constraints that read on their own (F6), and play
+reads routed by the buffer roles one cycle after the take (F7). Each has a
+bench test, or the reset-path check, that fails on the RTL before its mend
+and passes now. F7 shows only at six or eight MAC lanes, so its test is the
+bench run `back_to_back` at eight lanes (`make bench-lanes`). The outline
+is the re-freeze's, taken from the freeze's cell area
+(`FREEZE_CELL_AREA_UM2` in `flow/config.mk`), since the RTL with ECO 1
+synthesises to 2% more cell area than that.
 
-Run 59 laid this RTL out from scratch (`make layout`, commit abe70bf), and
-every register is a scan flop on one of the eight chains. Its sign-off
-failed on five pins of one net 0.017 ns over the slew limit, on the gatesim
-time-outs below and on a stale pending row (`runs/59-mends-layout.rst`).
-Run 60 is `make signoff-eco` on run 59's final database with the
-parasitics of run 59's sign-off: it copied one buffer, sized up the
-driver of that net and rerouted 4 nets (`runs/60-signoff-eco.rst`). `make
-signoff RUN=N` now rebuilds that layout in one command: `make layout`,
-then `make signoff-eco` on the parasitics check alone, whose SPEF equals
-the whole run's apart from its date line (compared on run 60's database),
-then the views, the whole sign-off and the own checks. The steps ran one
-by one in runs 59 and 60; the one command has not yet run end to end.
+Run 62 laid this RTL out from scratch (`make layout`, commit 443687b, 1 h
+31 min), and every register is a scan flop on one of the eight chains.
+`make signoff-eco` found nothing to repair on the sign-off's parasitics.
+Every sign-off check but gatesim passed on it, and the own checks end open
+on `trunk_layers` alone (`runs/62-role-copies-layout.rst`). The whole
+sign-off of run 62's layout, with gatesim and `--record`, has **not run
+yet**: its gatesim alone takes about 3.5 hours. So the current RTL has no
+SIGNOFF verdict of its own. `make signoff RUN=N` rebuilds the layout in one
+command: `make layout`, then `make signoff-eco` on the parasitics check
+alone, then the views, the whole sign-off and the own checks. Runs 59 to 62
+ran those steps one by one; the one command has not yet run end to end.
 
-The whole sign-off of run 61, on run 60's layout, ends **SIGNOFF PASS**:
-31 checks pass, gatesim among them with all twelve long runs of the DRM+
-frame structure cases on the final netlist, which need about 3 to 3.5 hours
-each and were given 6 hours by `patience = 18` (`runs/61-signoff-patience.rst`).
-The design as a whole is **not signed off**, because two of the project's
-own checks, the rule check and the compliance report, end open on clock
-trunk wire off Metal4 and Metal5 (`trunk_layers`).
+The last whole sign-off, run 61 on run 60's layout of the RTL before F7,
+ended **SIGNOFF PASS** with 31 checks, gatesim among them with all twelve
+long runs of the DRM+ frame structure cases on the final netlist, which
+need about 3 to 3.5 hours each and were given 6 hours by `patience = 18`
+(`runs/61-signoff-patience.rst`). The design as a whole is **not signed
+off**: the current layout lacks its whole sign-off, and two of the
+project's own checks, the rule check and the compliance report, end open on
+clock trunk wire off Metal4 and Metal5 (`trunk_layers`).
 
 Release 1.1 is commit 86e016d (run 48, `runs/48-release11-signoff.rst`),
 and release 1.0 is commit 2378522 (run 34); their views and figures are
@@ -54,39 +57,40 @@ needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`) and the commit
-of that run. Run 59 is the layout of commit abe70bf and its whole
-sign-off; run 60 changes four nets of it, and run 61 is the whole sign-off of run
-60's layout again. The figures of the releases are
-kept in `doc/release_notes.rst`.
+of that run. Run 62 is the layout of commit 443687b, with every sign-off
+check but gatesim and the own checks run on it. Run 61 is the last whole
+sign-off, on run 60's layout of the RTL before the mend F7. The figures of
+the releases are kept in `doc/release_notes.rst`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Layout from RTL | from a clean checkout | synthesis to the routed repair and GDS in 2 h 07 min on twelve threads, views 11 min, 0 router violations | 59 | abe70bf |
-| Whole sign-off, modes `func` and `shift` | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; electrical (5 pins over the slew limit), gatesim (three time-outs) and faults (a stale pending row) fail | 59 | abe70bf |
-| Whole sign-off after the ECO | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass; gatesim open on time-outs of the three long runs, then 40 minutes each | 60 | 2ce954c |
-| Whole sign-off of run 60's layout, patience 18 | SIGNOFF PASS | SIGNOFF PASS: 31 checks pass, gatesim 24 of 24 | 61 | 75b1485 |
-| Own checks after the ECO | pass, or open on listed misses | open on `trunk_layers` (rule check and compliance report); the other six pass | 60 | 2ce954c |
-| Setup, `func`, slow / typical / fast | slack >= 0 at 103 MHz | +0.184 / +2.487 / +3.575 ns | 59 | abe70bf |
-| Setup, `shift`, slow / typical / fast | slack >= 0 | +16.803 / +17.509 / +17.912 ns | 59 | abe70bf |
-| Hold, both modes, slow / typical / fast | slack >= 0 | +0.258 / +0.136 / +0.063 ns | 59 | abe70bf |
-| Slew | 0.97 ns | 5 pins over, worst 0.987 ns at the slow corner, all on one net; its driver sized up in run 60 | 59 | abe70bf |
-| Composite throughput, core / upconverter | <= 12 clk / <= 4 uc_clk cycles per sample | 12 / 4, no underflow | 59 | abe70bf |
-| Logic cells, registers | 64,000 planned at four MAC lanes | 60,371 logic cells, 7,440 registers after synthesis | 59 | abe70bf |
-| Utilization before padding | 56% +- 0.5 | 56.09% | 59 | abe70bf |
-| Outline | core and die 3:2, die area <= 5,658,000 um2 | core 2887.20 x 1927.80 um at (12.96, 7.14) um; die 2913.12 x 1942.08 um, 5,657,512 um2 | 59 | abe70bf |
-| Global route | no overflow | 0 overflow; setup +0.50 ns, hold +0.09 ns on the estimate | 59 | abe70bf |
-| Clock tree, `clk` | insertion <= 3.0 ns, skew <= 0.6 ns at every corner | 2.115 / 0.544 ns slow, 1.383 / 0.369 ns typical, 0.969 / 0.265 ns fast (own check) | 59 | abe70bf |
-| Clock tree, `uc_clk` | insertion <= 3.0 ns, skew <= 0.6 ns | 0.767 / 0.242 ns slow, 0.493 / 0.154 ns typical, 0.340 / 0.102 ns fast | 59 | abe70bf |
-| SRAM clock lead | no later than the read registers | all 10 lead at every corner, least +0.065 ns at fast | 59 | abe70bf |
-| Scan | every register on the eight chains, shift on the final netlist | 8 chains of 929 to 931 flops, 7,450 in all; shift passes | 59 | abe70bf |
-| Reset paths | no clk flop cleared through `uc_rst_n`, one reset set a clock, no macro pin behind an asynchronous clear | 0 misses over 2,190 flops and 187 macro and gate pins; 24 and 59 on the RTL of 95913e2 | 59 | abe70bf |
-| Yield rules | zero exceptions | trunk layers 35 segments in the rule check, 42 exceptions in the report, 3.84 to 9.12 um (open) | 59 | abe70bf |
-| Static IR drop | <= 3% per rail | 0.093% | 59 | abe70bf |
-| Power, `func` workload | | 33.95 mW | 59 | abe70bf |
-| DRC, LVS | clean | 0 DRC markers (extra rules left out); LVS passes | 59 | abe70bf |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 75.0% | 59 | abe70bf |
-| Coverage | 90% of lines and branches | 99.9% and 99.8%, with written exclusions | 59 | abe70bf |
-| Landing checks | `.ci/run` passes | CI PASS, 9 steps with an empty HOME, in 1 h 52 min beside a sign-off run (mutants 4,222 s) | | 75b1485 |
+| Layout from RTL | from a clean checkout | synthesis to the routed repair and GDS in 1 h 31 min on twelve threads, repair on the sign-off's parasitics 20 min (nothing changed), views 12 min, 0 router violations | 62 | 443687b |
+| Whole sign-off of the current layout, modes `func` and `shift` | SIGNOFF PASS | not run | | |
+| Sign-off of the current layout without gatesim | every check passes | SIGNOFF PARTIAL: 30 checks pass, none fails; gatesim not run | 62 | c103d4f |
+| Whole sign-off of run 60's layout, RTL before F7, patience 18 | SIGNOFF PASS | SIGNOFF PASS: 31 checks pass, gatesim 24 of 24 | 61 | 75b1485 |
+| Own checks | pass, or open on listed misses | open on `trunk_layers` (rule check and compliance report); the other six pass | 62 | c103d4f |
+| Setup, `func`, slow / typical / fast | slack >= 0 at 103 MHz | +0.297 / +2.572 / +3.646 ns | 62 | 443687b |
+| Setup, `shift`, slow / typical / fast | slack >= 0 | +16.737 / +17.473 / +17.892 ns | 62 | 443687b |
+| Hold, both modes, slow / typical / fast | slack >= 0 | +0.252 / +0.136 / +0.066 ns | 62 | 443687b |
+| Slew | 0.97 ns | 0 pins over, worst 0.911 ns at the slow corner | 62 | 443687b |
+| Composite throughput, core / upconverter | <= 12 clk / <= 4 uc_clk cycles per sample | 12 / 4, no underflow | 62 | c103d4f |
+| Play reads at eight MAC lanes | every sample equal to the model | `back_to_back`: 63,424 samples equal; fails at sample 42,475 on the RTL of 747771a | | c103d4f |
+| Logic cells, registers | 64,000 planned at four MAC lanes | 60,349 logic cells, 7,442 registers after synthesis | 62 | 443687b |
+| Utilization before padding | 56% +- 0.5 | 56.03% | 62 | 443687b |
+| Outline | core and die 3:2, die area <= 5,658,000 um2 | core 2887.20 x 1927.80 um at (12.96, 7.14) um; die 2913.12 x 1942.08 um, 5,657,512 um2 | 62 | 443687b |
+| Global route | no overflow | 0 overflow; setup +0.55 ns, hold +0.10 ns on the estimate | 62 | 443687b |
+| Clock tree, `clk` | insertion <= 3.0 ns, skew <= 0.6 ns at every corner | 2.100 / 0.528 ns slow, 1.367 / 0.351 ns typical, 0.960 / 0.255 ns fast (own check) | 62 | 443687b |
+| Clock tree, `uc_clk` | insertion <= 3.0 ns, skew <= 0.6 ns | 0.778 / 0.250 ns slow, 0.499 / 0.159 ns typical, 0.343 / 0.105 ns fast | 62 | 443687b |
+| SRAM clock lead | no later than the read registers | all 10 lead at every corner, least +0.062 ns at fast | 62 | 443687b |
+| Scan | every register on the eight chains, shift on the final netlist | 8 chains of 929 to 931 flops, 7,442 in all; shift passes | 62 | 443687b |
+| Reset paths | no clk flop cleared through `uc_rst_n`, one reset set a clock, no macro pin behind an asynchronous clear | 0 misses over 2,190 flops and 187 macro and gate pins; 24 and 59 on the RTL of 95913e2 | 62 | c103d4f |
+| Yield rules | zero exceptions | trunk layers 30 segments in the rule check, 36 exceptions in the report, 3.84 to 11.52 um (open) | 62 | 443687b |
+| Static IR drop | <= 3% per rail | 0.086% VDD, 0.085% VSS | 62 | 443687b |
+| Power, `func` workload | | 34.58 mW | 62 | 443687b |
+| DRC, LVS | clean | 0 DRC markers (extra rules left out); LVS passes | 62 | 443687b |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 75.0% | 62 | c103d4f |
+| Coverage | 90% of lines and branches | 99.9% and 99.8%, with written exclusions | 62 | c103d4f |
+| Landing checks | `.ci/run` passes | CI PASS, 10 steps with an empty HOME, in 55 min beside a sign-off run (mutants 1,965 s) | | c103d4f |
 
 ## Status
 
@@ -98,9 +102,10 @@ estimates wires with layer values fitted to the sign-off extraction
 
 Open, each listed in `signoff/pending`:
 
-- Clock trunk wire off Metal4 and Metal5: 35 segments beyond the rule
-  check's pin-access bound of 3.78 um and 42 exceptions in the compliance
-  report, none over 10 um (run 59; release 1.1: 27 and 32). What remains
+- Clock trunk wire off Metal4 and Metal5: 30 segments beyond the rule
+  check's pin-access bound of 3.78 um and 36 exceptions in the compliance
+  report, one of them over 10 um (run 62; run 59: 35 and 42; release 1.1:
+  27 and 32). What remains
   are links from pin to pin through the windows of neighbouring trunk pins
   and runs along wide buffer output pins.
 - The DRM+ mapper does no cell interleaving of its own: the MSC cells
@@ -115,11 +120,16 @@ Open, each listed in `signoff/pending`:
   be read beyond the title page (design review C5, section 6).
 
 The mutants check passes its bars with seven survivors that no test
-catches yet (run 61): `u_ingress.dab_claim_symbol` and
+catches yet (runs 61 and 62): `u_ingress.dab_claim_symbol` and
 `u_frame_timer.drm_at_build0` and `u_drm_mapper.engine_level_run` without
 their reset, one case of the MAC engine's coefficient lookup stuck at 1, the
 DAB mapper's reset clock inverted, `read_pending` of `u_symbol_dab1` stuck
 at 1, and the reset term of the MAC engine's clock gate stuck at 1.
+
+The mend F7 changes no read at four lanes, so the sign-off bench, its
+mutants and its gate-level runs cannot tell it from the old routing. Only
+`make bench-lanes` covers it, on the RTL at eight lanes; no netlist at six
+to eight lanes is simulated.
 
 Not covered by any test or check: the two weaknesses of the mends F4 and
 F5 in design review section 9 (a late resolving synchronizer stage, and
@@ -134,18 +144,19 @@ The project's own checks are run by `make own-checks` (section 9 of the
 specification). A check ends open, not passed, when each of its misses
 stands in `signoff/pending` with the figure just measured, as the sign-off
 command treats its own pending rows. Any other figure, a miss without a
-row, or a row left under a met target fails. In run 59 the four-state run,
+row, or a row left under a met target fails. In run 62 the four-state run,
 the reset-path check, the scan shift, the clock check at three corners,
 utilization and the abstract check passed, with their planted faults
-caught; the rule check and the compliance report failed on the stale trunk
-figures of release 1.1 and end open on run 59's figures once the row is up
-to date.
+caught. The rule check and the compliance report failed on run 59's
+figures in the row, and end open on run 62's figures now that the row
+holds them.
 
-Landing checks: `.ci/run` passed on commit 75b1485 from a fresh clone
-with an empty HOME (CI PASS, 9 steps). It ran beside a whole sign-off, at
-low priority, and took 1 h 52 min, of which the mutants took 4,222 s. The
-bench runs of the DRM+ frame structure cases, about three minutes each,
-keep it well above its aim of 20 minutes. The placed-design check passes
+Landing checks: `.ci/run` passed on commit c103d4f from a fresh clone
+with an empty HOME (CI PASS, 10 steps, `make bench-lanes` among them). It
+ran at low priority beside a sign-off and the own checks, and took 55 min,
+of which the mutants took 1,965 s. The bench runs of the DRM+ frame
+structure cases, about three minutes each, keep it well above its aim of
+20 minutes. The placed-design check passes
 the first stage of the `uc_rst_n` synchronizer of `clk`, which STA times
 under the resets' `set_max_delay` although `check_setup` lists it as
 unconstrained, only when every path to it is such a path delay. Its
@@ -169,7 +180,8 @@ planted copy of the constraints without that bound fails on that pin.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-groups lock, design, bench and mutants, the reset-path check and its
+groups lock, design, bench and mutants, the bench run at eight MAC lanes,
+the reset-path check and its
 planted copy, the flow through placement, the
 placed-design checks in both modes, `signoff run --early` on the placed
 database and the floorplan check. A step whose misses all stand in
@@ -179,6 +191,7 @@ database and the floorplan check. A step whose misses all stand in
 |---|---|
 | `make model` | Checks the IFFT model and regenerates the test vectors |
 | `make bench` | Runs the testbench through the sign-off command |
+| `make bench-lanes` | Builds the testbench with Verilator at eight MAC lanes and runs `back_to_back`; `BENCH_RTL=DIR` runs it on another copy of the RTL |
 | `make synth` | Synthesis and the cell count |
 | `make floorplan` | Outline, macros, pins, power grid and scan flops |
 | `make place` | Global and detailed placement with timing repair |
