@@ -441,17 +441,17 @@ the open items below (design review, section 6).
 11 Sign-off status
 ==================
 
-The block is not signed off. The current layout (run 62) holds the RTL
-with ECO 1 and the mends of design review sections 9 and 10. Every sign-off
-check but gatesim passed on it in both modes at every corner, and the whole
-sign-off with gatesim and ``--record`` has not yet run on it. The last
-whole sign-off, of run 61, ended SIGNOFF PASS with 31 checks on the layout
-of run 60, whose RTL lacks the mend F7. Of the project's own checks, run on
-run 62's database, the four-state run, the reset-path check, the scan
-shift, the clock check, the utilization check and the abstract check
-passed. The rule check and the compliance report end open on the
-``trunk_layers`` row alone, with 30 clock trunk segments off Metal4 and
-Metal5 and 36 exceptions of the report. No release has been named from
-this layout, so the release bars were not run on it. Release 1.1 (run 48)
-is described in the release notes. The open items are listed in
+The block is not signed off. The current layout holds the RTL with ECO 1
+and the mends of design review sections 9 and 10. Run 63 built it with
+``make signoff`` from a clean checkout, and its whole sign-off in both
+modes at every corner, gatesim included, ended SIGNOFF PASS. Run 63 made
+the same layout as run 62 from the same sources, and the abstract and the
+compliance report of the two runs are equal byte for byte. Of the project's
+own checks, run on run 63's database, the four-state run, the reset-path
+check, the scan shift, the clock check, the utilization check and the
+abstract check passed. The rule check and the compliance report end open on
+the ``trunk_layers`` row alone, with 30 clock trunk segments off Metal4 and
+Metal5 and 36 exceptions of the report. No release has been named from this
+layout, so the release bars were not run on it. Release 1.1 (run 48) is
+described in the release notes. The open items are listed in
 ``signoff/pending`` and in the project README, section Status.

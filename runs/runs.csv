@@ -60,3 +60,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 60-signoff-eco,75fe467 and 2ce954c,make signoff-eco on run 59's final database with its sign-off parasitics (1 buffer copied; 1 driver sized up; 4 nets rerouted; 0 router violations) then make handoff RUN=60 and the whole sign-off --record: SIGNOFF OPEN (30 checks pass; gatesim open on the three DRM+ frame structure runs of the final netlist; time-outs under a pending row); own checks open on trunk_layers,+0.184,0.000,+0.063,not run,0 router; 0 DRC; LVS clean,1212460
 61-signoff-patience,75b1485,whole sign-off --record of run 60's final database with patience = 18: SIGNOFF PASS (31 checks pass; gatesim 24 of 24; the twelve long final-netlist runs 10898 to 12523 s CPU each),+0.184,0.000,+0.063,not run,0 router; 0 DRC; LVS clean,1212460
 62-role-copies-layout,443687b and c103d4f,make layout of the RTL with the mend F7 (12 threads; 1 h 31 min) then make signoff-eco (nothing to repair) and make handoff RUN=62; sign-off of every check but gatesim SIGNOFF PARTIAL with 30 checks passing and none failing; own checks open on trunk_layers (30 segments; 36 exceptions); whole sign-off not run,+0.297,0.000,+0.066,0 overflow,0 router; 0 DRC; LVS clean,1210364
+63-one-command-signoff,39ecd31,make signoff RUN=63 from a clean checkout (12 threads): layout 1 h 39 min repeating run 62 (abstract; compliance report and picture byte-equal) then make signoff-eco (nothing to repair) and the views; whole sign-off --record SIGNOFF PASS (30 checks pass; gatesim 24 of 24; lock N/A in the clone and passed alone); own checks by hand on the same database open on trunk_layers (30 segments; 36 exceptions); the own-check step of the command cut by the session end,+0.297,0.000,+0.066,0 overflow,0 router; 0 DRC; LVS clean,1210360

@@ -7,7 +7,7 @@ upconverter. The block is hardened flat in IHP SG13G2 with ten SRAM macros.
 The core clock `clk` runs at 103 MHz and samples leave on the upconverter
 clock `uc_clk` at 32.768 MHz, one every four cycles.
 
-![Routed layout of run 62, the RTL with ECO 1 and the mends F1 to F7](runs/pictures/route_run62.png)
+![Routed layout of runs 62 and 63, the RTL with ECO 1 and the mends F1 to F7](runs/pictures/route_run62.png)
 
 ![Clock tree of release 1.0 over the units, each logic cell in the unit of the registers that it feeds (run 34)](runs/pictures/clock_tree.png)
 
@@ -25,26 +25,22 @@ is the re-freeze's, taken from the freeze's cell area
 (`FREEZE_CELL_AREA_UM2` in `flow/config.mk`), since the RTL with ECO 1
 synthesises to 2% more cell area than that.
 
-Run 62 laid this RTL out from scratch (`make layout`, commit 443687b, 1 h
-31 min), and every register is a scan flop on one of the eight chains.
-`make signoff-eco` found nothing to repair on the sign-off's parasitics.
-Every sign-off check but gatesim passed on it, and the own checks end open
-on `trunk_layers` alone (`runs/62-role-copies-layout.rst`). The whole
-sign-off of run 62's layout, with gatesim and `--record`, has **not run
-yet**: its gatesim alone takes about 3.5 hours. So the current RTL has no
-SIGNOFF verdict of its own. `make signoff RUN=N` rebuilds the layout in one
-command: `make layout`, then `make signoff-eco` on the parasitics check
-alone, then the views, the whole sign-off and the own checks. Runs 59 to 62
-ran those steps one by one; the one command has not yet run end to end.
-
-The last whole sign-off, run 61 on run 60's layout of the RTL before F7,
-ended **SIGNOFF PASS** with 31 checks, gatesim among them with all twelve
-long runs of the DRM+ frame structure cases on the final netlist, which
-need about 3 to 3.5 hours each and were given 6 hours by `patience = 18`
-(`runs/61-signoff-patience.rst`). The design as a whole is **not signed
-off**: the current layout lacks its whole sign-off, and two of the
-project's own checks, the rule check and the compliance report, end open on
-clock trunk wire off Metal4 and Metal5 (`trunk_layers`).
+Run 63 built this RTL from a clean checkout in one command (`make signoff
+RUN=63`, commit 39ecd31, twelve threads): `make layout`, `make
+signoff-eco` on the sign-off's parasitics check alone, the views and the
+whole sign-off in both modes with `--record`. The command's last step, the
+own checks, did not finish before the session ended; `make own-checks` had
+run by hand in the same clone on the same database while the sign-off ran.
+Run 63 repeated run 62's layout of the same sources (commit 443687b): the
+abstract, the compliance report and the layout picture are equal byte for
+byte, and every figure is the same. Every register is a scan flop on one
+of the eight chains. The whole sign-off ended **SIGNOFF PASS** with 30 checks, gatesim
+among them with all twelve long runs of the DRM+ frame structure cases on
+the final netlist, which took 3.3 to 3.8 hours each
+(`runs/63-one-command-signoff.rst`). The design as a whole is **not signed
+off**: two of the project's own checks, the rule check and the compliance
+report, end open on clock trunk wire off Metal4 and Metal5
+(`trunk_layers`).
 
 Release 1.1 is commit 86e016d (run 48, `runs/48-release11-signoff.rst`),
 and release 1.0 is commit 2378522 (run 34); their views and figures are
@@ -57,39 +53,36 @@ needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`) and the commit
-of that run. Run 62 is the layout of commit 443687b, with every sign-off
-check but gatesim and the own checks run on it. Run 61 is the last whole
-sign-off, on run 60's layout of the RTL before the mend F7. The figures of
-the releases are kept in `doc/release_notes.rst`.
+of that run. Run 63 is `make signoff RUN=63` of commit 39ecd31, whose
+layout sources are those of commit 443687b, laid out first by run 62. The
+figures of the releases are kept in `doc/release_notes.rst`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Layout from RTL | from a clean checkout | synthesis to the routed repair and GDS in 1 h 31 min on twelve threads, repair on the sign-off's parasitics 20 min (nothing changed), views 12 min, 0 router violations | 62 | 443687b |
-| Whole sign-off of the current layout, modes `func` and `shift` | SIGNOFF PASS | not run | | |
-| Sign-off of the current layout without gatesim | every check passes | SIGNOFF PARTIAL: 30 checks pass, none fails; gatesim not run | 62 | c103d4f |
-| Whole sign-off of run 60's layout, RTL before F7, patience 18 | SIGNOFF PASS | SIGNOFF PASS: 31 checks pass, gatesim 24 of 24 | 61 | 75b1485 |
-| Own checks | pass, or open on listed misses | open on `trunk_layers` (rule check and compliance report); the other six pass | 62 | c103d4f |
-| Setup, `func`, slow / typical / fast | slack >= 0 at 103 MHz | +0.297 / +2.572 / +3.646 ns | 62 | 443687b |
-| Setup, `shift`, slow / typical / fast | slack >= 0 | +16.737 / +17.473 / +17.892 ns | 62 | 443687b |
-| Hold, both modes, slow / typical / fast | slack >= 0 | +0.252 / +0.136 / +0.066 ns | 62 | 443687b |
-| Slew | 0.97 ns | 0 pins over, worst 0.911 ns at the slow corner | 62 | 443687b |
-| Composite throughput, core / upconverter | <= 12 clk / <= 4 uc_clk cycles per sample | 12 / 4, no underflow | 62 | c103d4f |
+| Layout from RTL | from a clean checkout | synthesis to the routed repair and GDS in 1 h 39 min on twelve threads, repair on the sign-off's parasitics 21 min (nothing changed), views 13 min, 0 router violations; equal to run 62 | 63 | 39ecd31 |
+| Whole sign-off, modes `func` and `shift` | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, gatesim 24 of 24; lock not applicable in the clone and passed alone in the working checkout | 63 | 39ecd31 |
+| Own checks | pass, or open on listed misses | open on `trunk_layers` (rule check and compliance report); the other six pass | 63 | 39ecd31 |
+| Setup, `func`, slow / typical / fast | slack >= 0 at 103 MHz | +0.297 / +2.572 / +3.646 ns | 63 | 39ecd31 |
+| Setup, `shift`, slow / typical / fast | slack >= 0 | +16.737 / +17.473 / +17.892 ns | 63 | 39ecd31 |
+| Hold, both modes, slow / typical / fast | slack >= 0 | +0.252 / +0.136 / +0.066 ns | 63 | 39ecd31 |
+| Slew | 0.97 ns | 0 pins over, worst 0.911 ns at the slow corner | 63 | 39ecd31 |
+| Composite throughput, core / upconverter | <= 12 clk / <= 4 uc_clk cycles per sample | 12 / 4, no underflow | 63 | 39ecd31 |
 | Play reads at eight MAC lanes | every sample equal to the model | `back_to_back`: 63,424 samples equal; fails at sample 42,475 on the RTL of 747771a | | c103d4f |
-| Logic cells, registers | 64,000 planned at four MAC lanes | 60,349 logic cells, 7,442 registers after synthesis | 62 | 443687b |
-| Utilization before padding | 56% +- 0.5 | 56.03% | 62 | 443687b |
-| Outline | core and die 3:2, die area <= 5,658,000 um2 | core 2887.20 x 1927.80 um at (12.96, 7.14) um; die 2913.12 x 1942.08 um, 5,657,512 um2 | 62 | 443687b |
-| Global route | no overflow | 0 overflow; setup +0.55 ns, hold +0.10 ns on the estimate | 62 | 443687b |
-| Clock tree, `clk` | insertion <= 3.0 ns, skew <= 0.6 ns at every corner | 2.100 / 0.528 ns slow, 1.367 / 0.351 ns typical, 0.960 / 0.255 ns fast (own check) | 62 | 443687b |
-| Clock tree, `uc_clk` | insertion <= 3.0 ns, skew <= 0.6 ns | 0.778 / 0.250 ns slow, 0.499 / 0.159 ns typical, 0.343 / 0.105 ns fast | 62 | 443687b |
-| SRAM clock lead | no later than the read registers | all 10 lead at every corner, least +0.062 ns at fast | 62 | 443687b |
-| Scan | every register on the eight chains, shift on the final netlist | 8 chains of 929 to 931 flops, 7,442 in all; shift passes | 62 | 443687b |
-| Reset paths | no clk flop cleared through `uc_rst_n`, one reset set a clock, no macro pin behind an asynchronous clear | 0 misses over 2,190 flops and 187 macro and gate pins; 24 and 59 on the RTL of 95913e2 | 62 | c103d4f |
-| Yield rules | zero exceptions | trunk layers 30 segments in the rule check, 36 exceptions in the report, 3.84 to 11.52 um (open) | 62 | 443687b |
-| Static IR drop | <= 3% per rail | 0.086% VDD, 0.085% VSS | 62 | 443687b |
-| Power, `func` workload | | 34.58 mW | 62 | 443687b |
-| DRC, LVS | clean | 0 DRC markers (extra rules left out); LVS passes | 62 | 443687b |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 75.0% | 62 | c103d4f |
-| Coverage | 90% of lines and branches | 99.9% and 99.8%, with written exclusions | 62 | c103d4f |
+| Logic cells, registers | 64,000 planned at four MAC lanes | 60,349 logic cells, 7,442 registers after synthesis | 63 | 39ecd31 |
+| Utilization before padding | 56% +- 0.5 | 56.03% | 63 | 39ecd31 |
+| Outline | core and die 3:2, die area <= 5,658,000 um2 | core 2887.20 x 1927.80 um at (12.96, 7.14) um; die 2913.12 x 1942.08 um, 5,657,512 um2 | 63 | 39ecd31 |
+| Global route | no overflow | 0 overflow; setup +0.55 ns, hold +0.10 ns on the estimate | 63 | 39ecd31 |
+| Clock tree, `clk` | insertion <= 3.0 ns, skew <= 0.6 ns at every corner | 2.100 / 0.528 ns slow, 1.367 / 0.351 ns typical, 0.960 / 0.255 ns fast (own check) | 63 | 39ecd31 |
+| Clock tree, `uc_clk` | insertion <= 3.0 ns, skew <= 0.6 ns | 0.778 / 0.250 ns slow, 0.499 / 0.159 ns typical, 0.343 / 0.105 ns fast | 63 | 39ecd31 |
+| SRAM clock lead | no later than the read registers | all 10 lead at every corner, least +0.062 ns at fast | 63 | 39ecd31 |
+| Scan | every register on the eight chains, shift on the final netlist | 8 chains of 929 to 931 flops, 7,442 in all; shift passes | 63 | 39ecd31 |
+| Reset paths | no clk flop cleared through `uc_rst_n`, one reset set a clock, no macro pin behind an asynchronous clear | 0 misses over 2,190 flops and 187 macro and gate pins; 24 and 59 on the RTL of 95913e2 | 63 | 39ecd31 |
+| Yield rules | zero exceptions | trunk layers 30 segments in the rule check, 36 exceptions in the report, 3.84 to 11.52 um (open) | 63 | 39ecd31 |
+| Static IR drop | <= 3% per rail | 0.086% VDD, 0.085% VSS | 63 | 39ecd31 |
+| Power, `func` workload | | 34.58 mW | 63 | 39ecd31 |
+| DRC, LVS | clean | 0 DRC markers (extra rules left out); LVS passes | 63 | 39ecd31 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 75.0% | 63 | 39ecd31 |
+| Coverage | 90% of lines and branches | 99.9% and 99.8%, with written exclusions | 63 | 39ecd31 |
 | Landing checks | `.ci/run` passes | CI PASS, 10 steps with an empty HOME, in 55 min beside a sign-off run (mutants 1,965 s) | | c103d4f |
 
 ## Status
@@ -104,8 +97,8 @@ Open, each listed in `signoff/pending`:
 
 - Clock trunk wire off Metal4 and Metal5: 30 segments beyond the rule
   check's pin-access bound of 3.78 um and 36 exceptions in the compliance
-  report, one of them over 10 um (run 62; run 59: 35 and 42; release 1.1:
-  27 and 32). What remains
+  report, one of them over 10 um (runs 62 and 63; run 59: 35 and 42;
+  release 1.1: 27 and 32). What remains
   are links from pin to pin through the windows of neighbouring trunk pins
   and runs along wide buffer output pins.
 - The DRM+ mapper does no cell interleaving of its own: the MSC cells
@@ -120,7 +113,7 @@ Open, each listed in `signoff/pending`:
   be read beyond the title page (design review C5, section 6).
 
 The mutants check passes its bars with seven survivors that no test
-catches yet (runs 61 and 62): `u_ingress.dab_claim_symbol` and
+catches yet (runs 61 to 63): `u_ingress.dab_claim_symbol` and
 `u_frame_timer.drm_at_build0` and `u_drm_mapper.engine_level_run` without
 their reset, one case of the MAC engine's coefficient lookup stuck at 1, the
 DAB mapper's reset clock inverted, `read_pending` of `u_symbol_dab1` stuck
@@ -144,12 +137,11 @@ The project's own checks are run by `make own-checks` (section 9 of the
 specification). A check ends open, not passed, when each of its misses
 stands in `signoff/pending` with the figure just measured, as the sign-off
 command treats its own pending rows. Any other figure, a miss without a
-row, or a row left under a met target fails. In run 62 the four-state run,
+row, or a row left under a met target fails. In run 63 the four-state run,
 the reset-path check, the scan shift, the clock check at three corners,
 utilization and the abstract check passed, with their planted faults
-caught. The rule check and the compliance report failed on run 59's
-figures in the row, and end open on run 62's figures now that the row
-holds them.
+caught. The rule check and the compliance report end open on the figures
+of run 62, which run 63 measured again.
 
 Landing checks: `.ci/run` passed on commit c103d4f from a fresh clone
 with an empty HOME (CI PASS, 10 steps, `make bench-lanes` among them). It
